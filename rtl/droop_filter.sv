@@ -9,4 +9,76 @@ module droop_filter #(
   output logic        droop_q
 );
 
+  localparam int POINTER_WIDTH = $clog2(WINDOW);
+  localparam int FILL_WIDTH    = $clog2(WINDOW + 1);
+  localparam int SUM_WIDTH     = 10 + $clog2(WINDOW);
+  localparam int PRODUCT_WIDTH = 11 + $clog2(WINDOW);
+
+  logic [9:0]                  window [8][WINDOW];
+  logic [POINTER_WIDTH-1:0]    write_pointer [8];
+  logic [FILL_WIDTH-1:0]       fill [8];
+  logic signed [SUM_WIDTH-1:0] sum [8];
+  logic [7:0]                  droop_found;
+  logic [7:0]                  full;
+  logic signed [SUM_WIDTH-1:0] sum_next [8];
+
+  for (genvar m = 0; m < 8; m++) begin : g_monitor
+    logic signed [9:0]               value;
+    logic signed [9:0]               oldest;
+    logic signed [10:0]              lowered;
+    logic signed [PRODUCT_WIDTH-1:0] scaled;
+
+    assign value   = sample[10*m +: 10];
+    assign oldest  = window[m][write_pointer[m]];
+    assign full[m] = fill[m] == FILL_WIDTH'(WINDOW);
+
+    // W (s + DEPTH) < S
+    assign lowered        = 11'(value) + $signed({3'b000, depth});
+    assign scaled         = PRODUCT_WIDTH'(lowered) * $signed(PRODUCT_WIDTH'(WINDOW));
+    assign droop_found[m] = sample_valid[m] && full[m] && scaled < PRODUCT_WIDTH'(sum[m]);
+
+    // running sum, the oldest sample leaves once the window is full
+    assign sum_next[m] = sum[m] + SUM_WIDTH'(value) - (full[m] ? SUM_WIDTH'(oldest) : '0);
+  end
+
+  // one enable per entry
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 8; m++) begin
+      for (int e = 0; e < WINDOW; e++) begin
+        if (sample_valid[m] && write_pointer[m] == POINTER_WIDTH'(e)) begin
+          window[m][e] <= sample[10*m +: 10];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 8; m++) begin
+      if (rst) begin
+        write_pointer[m] <= '0;
+        fill[m]          <= '0;
+        sum[m]           <= '0;
+      end else if (sample_valid[m]) begin
+        sum[m] <= sum_next[m];
+        if (write_pointer[m] == POINTER_WIDTH'(WINDOW - 1)) begin
+          write_pointer[m] <= '0;
+        end else begin
+          write_pointer[m] <= write_pointer[m] + 1'b1;
+        end
+        if (!full[m]) begin
+          fill[m] <= fill[m] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // edge 4
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      droop_q <= 1'b0;
+    end else begin
+      droop_q <= |droop_found;
+    end
+  end
+
 endmodule

@@ -9,4 +9,29 @@ module slack_calc (
   output logic [639:0]  slack
 );
 
+  logic [639:0] difference;
+
+  // 16 p minus the threshold of the code's phase
+  always_comb begin
+    for (int m = 0; m < 64; m++) begin
+      difference[10*m +: 10] = {2'b00, pos[4*m +: 4], 4'b0000} - {2'b00, thresholds[16*m + 8*pos_edge[m] +: 8]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slack_valid <= '0;
+    end else begin
+      slack_valid <= pos_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 64; m++) begin
+      if (pos_valid[m]) begin
+        slack[10*m +: 10] <= difference[10*m +: 10];
+      end
+    end
+  end
+
 endmodule

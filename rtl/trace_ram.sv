@@ -7,4 +7,13 @@ module trace_ram (
   output logic [63:0] read_data
 );
 
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_en),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
 endmodule
