@@ -35,6 +35,8 @@ module cluster_min (
   logic              sample;
   logic signed [9:0] sample_slack;
   logic              period_start;
+  logic [7:0]        below_worst;
+  logic              new_worst;
   logic              throttled_q;
   logic              throttled_last;
 
@@ -71,6 +73,14 @@ module cluster_min (
     end
   end
 
+  // Each core is compared with the period's worst beside the tree, to keep
+  // the update off the end of the tree's path.
+  for (genvar c = 0; c < 8; c++) begin : g_worst
+    assign below_worst[c] = core_valid[c] && $signed(core_slack[10*c +: 10]) < period_worst;
+  end
+
+  assign new_worst = |below_worst;
+
   // period figures, the tick's own sample opens the new period
   assign period_start = tick | clear;
 
@@ -86,7 +96,7 @@ module cluster_min (
     end else begin
       period_seen  <= period_seen | sample;
       period_droop <= period_droop | (|droop_q);
-      if (sample && sample_slack < period_worst) begin
+      if (new_worst) begin
         period_worst <= sample_slack;
       end
     end

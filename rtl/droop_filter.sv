@@ -10,16 +10,15 @@ module droop_filter #(
 );
 
   localparam int POINTER_WIDTH = $clog2(WINDOW);
-  localparam int FILL_WIDTH    = $clog2(WINDOW + 1);
   localparam int SUM_WIDTH     = 10 + $clog2(WINDOW);
   localparam int PRODUCT_WIDTH = 11 + $clog2(WINDOW);
 
   logic [9:0]                  window [8][WINDOW];
   logic [POINTER_WIDTH-1:0]    write_pointer [8];
-  logic [FILL_WIDTH-1:0]       fill [8];
   logic signed [SUM_WIDTH-1:0] sum [8];
   logic [7:0]                  droop_found;
   logic [7:0]                  full;
+  logic [7:0]                  last_entry;
   logic signed [SUM_WIDTH-1:0] sum_next [8];
 
   for (genvar m = 0; m < 8; m++) begin : g_monitor
@@ -30,7 +29,7 @@ module droop_filter #(
 
     assign value   = sample[10*m +: 10];
     assign oldest  = window[m][write_pointer[m]];
-    assign full[m] = fill[m] == FILL_WIDTH'(WINDOW);
+    assign last_entry[m] = write_pointer[m] == POINTER_WIDTH'(WINDOW - 1);
 
     // W (s + DEPTH) < S
     assign lowered        = 11'(value) + $signed({3'b000, depth});
@@ -52,21 +51,21 @@ module droop_filter #(
     end
   end
 
+  // The fill count only needs to tell a full window, so it is kept as one
+  // bit that is set when the pointer first wraps.
   always_ff @(posedge clk) begin
     for (int m = 0; m < 8; m++) begin
       if (rst) begin
         write_pointer[m] <= '0;
-        fill[m]          <= '0;
+        full[m]          <= 1'b0;
         sum[m]           <= '0;
       end else if (sample_valid[m]) begin
         sum[m] <= sum_next[m];
-        if (write_pointer[m] == POINTER_WIDTH'(WINDOW - 1)) begin
+        if (last_entry[m]) begin
           write_pointer[m] <= '0;
+          full[m]          <= 1'b1;
         end else begin
           write_pointer[m] <= write_pointer[m] + 1'b1;
-        end
-        if (!full[m]) begin
-          fill[m] <= fill[m] + 1'b1;
         end
       end
     end
