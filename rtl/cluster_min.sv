@@ -20,7 +20,7 @@ module cluster_min (
 
   localparam logic signed [9:0] SLACK_MAX = 10'sh1ff;
 
-  // candidate is {valid, slack, monitor index}; on equal slack the lower index wins
+  // lower of two {valid, slack, index} candidates, the lower index on a tie
   function automatic logic [16:0] lower(input logic [16:0] left, input logic [16:0] right);
     if (right[16] && (!left[16] || $signed(right[15:6]) < $signed(left[15:6]))) begin
       return right;
@@ -73,8 +73,8 @@ module cluster_min (
     end
   end
 
-  // Each core is compared with the period's worst beside the tree, to keep
-  // the update off the end of the tree's path.
+  // each core is compared with the period's worst beside the tree, to keep
+  // the update off the end of the tree's path
   for (genvar c = 0; c < 8; c++) begin : g_worst
     assign below_worst[c] = core_valid[c] && $signed(core_slack[10*c +: 10]) < period_worst;
   end
@@ -102,8 +102,8 @@ module cluster_min (
     end
   end
 
-  // The level after a sample is known one edge later, so the last sample's
-  // throttled flag is added on the output at a tick.
+  // the level after a sample is known one edge later, so the last sample's
+  // throttled flag is added on the output for the tick
   assign throttled_last = cluster_valid & level_nonzero;
 
   always_ff @(posedge clk) begin

@@ -8,7 +8,7 @@ module core_min (
   output logic [23:0]  core_index
 );
 
-  // candidate is {valid, slack, index}; on equal slack the lower index wins
+  // lower of two {valid, slack, index} candidates, the lower index on a tie
   function automatic logic [13:0] lower(input logic [13:0] left, input logic [13:0] right);
     if (right[13] && (!left[13] || $signed(right[12:3]) < $signed(left[12:3]))) begin
       return right;

@@ -51,8 +51,8 @@ module droop_filter #(
     end
   end
 
-  // The fill count only needs to tell a full window, so it is kept as one
-  // bit that is set when the pointer first wraps.
+  // the fill count only has to tell a full window, so it is one bit that is
+  // set when the pointer first wraps
   always_ff @(posedge clk) begin
     for (int m = 0; m < 8; m++) begin
       if (rst) begin

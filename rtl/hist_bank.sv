@@ -58,12 +58,13 @@ module hist_bank (
   assign read_en     = count | read_access;
   assign read_addr   = read_access ? acc_addr[5:1] : bin;
 
-  // The macro returns the old word when a bin is read at the edge that
-  // writes it, so that read takes the written word from written_q.
+  // the macro returns the old word when a bin is read at the edge that
+  // writes it, so that read takes the new word from written_q
   assign stored      = forward_q ? written_q : read_data;
   assign incremented = &stored ? stored : stored + 46'd1;
 
-  // a clear has the write port, an increment still in flight is cleared with the bank
+  // a clear takes the write port and drops an increment still in flight,
+  // which it would clear anyway
   assign write_en   = update_q | clearing_q;
   assign write_addr = clearing_q ? clear_bin_q : update_bin_q;
   assign write_data = clearing_q ? '0 : incremented;

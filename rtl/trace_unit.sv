@@ -163,7 +163,7 @@ module trace_unit (
     end
   end
 
-  // records: even ones in u_ram_even, odd ones in u_ram_odd
+  // even records in u_ram_even, odd ones in u_ram_odd
   assign read_access = acc_valid && !active;
 
   trace_ram u_ram_even (
