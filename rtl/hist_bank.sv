@@ -63,8 +63,7 @@ module hist_bank (
   assign stored      = forward_q ? written_q : read_data;
   assign incremented = &stored ? stored : stored + 46'd1;
 
-  // a clear takes the write port and drops an increment still in flight,
-  // which it would clear anyway
+  // run is low through a clear, so no increment competes for the write port
   assign write_en   = update_q | clearing_q;
   assign write_addr = clearing_q ? clear_bin_q : update_bin_q;
   assign write_data = clearing_q ? '0 : incremented;
