@@ -1,0 +1,44 @@
+export DESIGN_NAME = bourne_avs
+export DESIGN_NICKNAME = bourne_avs
+export PLATFORM = asap7
+
+FLOW_SOURCE := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_SOURCE)/..)
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeregfile_32x46.lef \
+                         $(ASAP7_DIR)/lef/fakeram_256x64.lef \
+                         $(ASAP7_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeregfile_32x46.lib \
+                         $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(ASAP7_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SDC_FILE = $(PROJECT_ROOT)/constraints/bourne_avs_func.sdc
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SOURCE)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_SOURCE)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SOURCE)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SOURCE)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SOURCE)/tapcell.tcl
+export PDN_TCL = $(FLOW_SOURCE)/pdn.tcl
+export CORE_UTILIZATION_TARGET = 0.54
+export CORE_ASPECT = 2.0
+export MACRO_KEEPOUT = 2.0
+export HIST_CHANNEL = 4.0
+# the register file netlist is empty, so its GDS cell is too
+export GDS_ALLOW_EMPTY = fake.*
+
+# placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE)/clock_gates.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE)/scan_stitch.tcl
+export SCAN_CHAINS = mclk:16 pmc_clk:1 ring_clk:1
+export PLACE_DENSITY = 0.62
+export SKIP_REPORT_METRICS = 1
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
