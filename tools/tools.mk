@@ -1,0 +1,11 @@
+# synthesis, place and route, equivalence
+SYNTH_EXE := $(shell command -v gatesyn)
+SYNTH_SCRIPT := tools/synth.tcl
+PNR_EXE := $(shell command -v laypnr)
+EQUIV_SCRIPT := tools/equiv.sh
+
+tool-versions:
+	@$(SYNTH_EXE) --version | head -1
+	@$(PNR_EXE) -version | tail -1
+	@eqcheck --version | head -1
+	@poppy --version | head -1
