@@ -1,0 +1,796 @@
+Bourne-AVS design specification
+===============================
+
+Bourne-AVS (``bourne_avs``) is the critical-path monitor aggregator and
+adaptive-voltage controller of one eight-core cluster. It registers the 64
+monitor codes of the cluster every mclk cycle, turns them into a 2-bit throttle
+level for each core, filters them for droops, counts them in per-core histograms,
+records them in a trace, and runs a slow proportional-integral voltage loop with
+the power-management controller (PMC). The block is implemented flat in ASAP7 at
+943 ps (1.06 GHz), with about 50,000 placed instances and 11 SRAM macros. The die
+carries four copies, and all four use the same views.
+
+The block is not partitioned. Its six clock regions hang off one mclk trunk, and a
+single flat tree is the only way to hold one skew figure over every sink, gated or
+not. What is seen at the ports and registers is defined in the Bourne-AVS
+interface specification. This document gives the implementation, and where the
+two differ the interface specification wins.
+
+Figures that rest on the SRAM macros are marked as estimates. The kit gives each
+macro a single timing view for every corner, and the constraints derate it by 10%.
+Library figures below are read from the ASAP7 NLDM Liberty files at the SS corner
+(0.63 V, 100 C), at 20 ps input slew unless another slew is named.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 44 16
+
+   * - instance
+     - module
+     - function
+     - clock region
+   * - ``u_input``
+     - ``mon_input``
+     - capture rank behind eight capture gates ``g_core[c].u_capture_gate``,
+       majority bubble correction, position encoder
+     - input
+   * - ``u_thresh``
+     - ``threshold_bank``
+     - 128 thresholds (monitor by edge phase, unsigned 4.4), written one
+       monitor a cycle by calibration
+     - reduction
+   * - ``u_slack``
+     - ``slack_calc``
+     - slack of each valid monitor
+     - reduction
+   * - ``u_core_min``, ``u_cluster_min``
+     - ``core_min``, ``cluster_min``
+     - minimum trees with index, period accumulators of the voltage loop
+     - reduction
+   * - ``u_throttle``
+     - ``throttle``
+     - per-core level, dwell count and hysteresis
+     - reduction
+   * - ``g_droop[c].u_droop``
+     - ``droop_filter``
+     - ``DROOP_WINDOW`` samples per monitor with running sums
+     - droop
+   * - ``g_hist[c].u_hist``
+     - ``hist_bank``
+     - 32 bins of 46-bit counts around one ``fakeregfile_32x46``
+     - histogram
+   * - ``u_trace``
+     - ``trace_unit``
+     - 512 records of 64 bits in two ``fakeram_256x64``
+     - trace
+   * - ``u_cal``
+     - ``calibration``
+     - interpolation fraction and rolling threshold pass, one
+       ``fakeram7_256x32``
+     - calibration and loop
+   * - ``u_loop``
+     - ``volt_loop``
+     - integral and proportional terms, request word
+     - calibration and loop
+   * - ``u_pmc``, ``u_ring``
+     - ``pmc_if``, ``ring_if``
+     - pmc_clk side of the PMC handshakes, ring node in ring_clk
+     - own clocks
+   * - ``u_regs``
+     - ``reg_access``
+     - register and SRAM access in mclk, region enable requests
+     - ungated and per region
+   * - ``u_hub``
+     - ``clock_hub``
+     - six regional gates, valid wave, tick counter, reset synchronizers and
+       delay lines
+     - ungated
+
+The SRAMs, clock gates and synchronizers sit behind the wrappers ``hist_ram``,
+``trace_ram``, ``cal_ram``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``. Each
+SRAM wrapper holds its macro as ``u_macro``, and each ``clock_gate`` holds one
+``ICGx1_ASAP7_75t_R`` as ``u_icg``. The flow scripts find all of these by query.
+
+Pipeline
+~~~~~~~~
+
+Edges are counted from cycle 0, the cycle in which a code is at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - edge
+     - unit
+     - registers loaded
+   * - 1
+     - ``mon_input``
+     - code, valid and edge phase of every monitor (896 flops), and
+       ``core_enable_q[c]``
+   * - 2
+     - ``mon_input``
+     - position 0 to 12, ``valid2``, edge phase
+   * - 3
+     - ``slack_calc``
+     - signed 10-bit slack where ``valid2`` is set, ``valid3`` at every open edge
+   * - 4
+     - ``core_min``, ``droop_filter``
+     - core minimum and 3-bit index, core valid, window update, droop flag
+   * - 5
+     - ``throttle``, ``cluster_min``, ``hist_bank``
+     - level (the ``thr_level`` register) and dwell, cluster minimum and 6-bit
+       index, cluster droop flags, period accumulators, histogram read
+   * - 6
+     - ``hist_bank``, ``trace_unit``
+     - histogram write, trace record write
+
+A code at the pins in cycle 0 reaches ``thr_level`` at edge 5. The limit is 6
+cycles, so one edge is left for a wire stage if the east-side routes need it. The
+hysteresis update runs from the level register back to itself through the
+comparisons with the edge-4 core minimum, in one cycle.
+
+A valid bit travels with every slack and minimum and is the load enable of each
+data stage after edge 2. The valid bits themselves load at every open edge of
+their region, so the edge after a sample loads a 0 and no stage ever takes a
+sample twice. An invalid monitor has no slack and takes part in no minimum,
+window, histogram or trace record.
+
+Histogram loop
+~~~~~~~~~~~~~~
+
+Each bank reads its bin at edge 5 and writes the incremented count at edge 6. Read
+and write ports are both clocked by the histogram region's gated clock. When two
+samples of one core fall into the same bin on consecutive cycles, the second read
+returns the old count (the macro returns old data on a read of the address being
+written at the same edge), and a forwarding multiplexer selects the count just
+written instead. The critical path runs from the macro output through that
+multiplexer and the saturating 46-bit incrementer to the write data pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step (RVT cells, 4 fF loads)
+     - ps
+     - source
+   * - ``fakeregfile_32x46`` rclk to ``rdata_out``, 218 ps plus 10%
+     - 239.8
+     - macro view (estimate)
+   * - forwarding multiplexer, ``AO22x1_ASAP7_75t_R``
+     - 58.9
+     - Liberty, SS
+   * - carry of 46 bits, six levels of ``NAND2x1`` and ``NOR2x1``
+     - 243.9
+     - Liberty, SS
+   * - saturation, sum and clear (``AND2x2``, ``XOR2x1``, ``AND2x2``) and 3 ps of wire
+     - 139.7
+     - Liberty, SS
+   * - cell and net derate of 5% on the logic
+     - 22.1
+     - constraints
+   * - ``wdata_in`` setup, 50 ps plus 10%
+     - 55.0
+     - macro view (estimate)
+   * - setup uncertainty (3% of 943 ps)
+     - 28.3
+     - constraints
+   * - total
+     - 787.7
+     - of 943 ps
+
+The loop closes with about 155 ps to spare in RVT cells (estimate). In LVT cells
+the same path totals about 686 ps. The rise delays are summed at every stage, which
+is the slower direction for these cells.
+
+Recalibration
+~~~~~~~~~~~~~
+
+An operating-point change (a voltage code taken from the PMC or a ring write of
+``CAL_BAND``) starts a rolling pass over all 128 thresholds. The fraction ``f`` is
+computed in 3 cycles, the 64 calibration words are read at one a cycle, and the
+multiply and threshold write add 4 cycles, which gives 3 + 64 + 4 = 71 cycles
+against the limit of 80. A change that arrives during a pass is taken at once and
+the pass goes on, wrapping round, until 64 monitors in a row hold the newest
+fraction, so the 71 cycles count from the latest change however fast changes
+follow each other.
+
+A change seen by the calibration unit must first open its region. The hub learns
+of the pending change one edge ahead and opens the gate at the next, which adds 2
+cycles, 73 in all counted from the first mclk cycle in which the change is seen.
+A voltage code reaches mclk through a two-flop synchronizer, which takes up to 3
+mclk cycles (two edges and up to one cycle of phase), so even counted from the
+pmc_clk edge that took the code, the pass ends within 76 cycles. The testbench
+reports the worst pass as ``recalibration_cycles``.
+
+Throttle levels may rise during a pass but never fall. A threshold holds its old
+or its new value while the pass runs.
+
+Clocking
+--------
+
+mclk enters at the middle of the west edge. A trunk on M6, with M7 for any
+vertical step, runs along the horizontal centre line to the clock hub at the
+centre of the core. The hub holds the six regional gates, each a ``clock_gate``
+placed by script, and the root of the ungated branch. Each regional gate drives
+its own region, and the tree builder balances the leaves below it. The eight
+capture gates are leaf-level gates on the ungated branch, one in the middle of
+each core's pin stretch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - target
+     - plan
+   * - clock arrival at every regional gate at most 110 ps
+     - about 97 ps (see Trunk below)
+   * - insertion delay at most 350 ps
+     - leaves at 260 to 310 ps
+   * - skew at most 80 ps over flops, gate pins and macro clock pins, gated or not
+     - one trunk, balanced by hand at the region roots
+   * - at least 90% of mclk flops behind a regional gate
+     - about 94%
+   * - idle standard-cell power at most 14% of the sustained workload's
+     - every gate closed within 7 cycles of the last valid code
+
+Regions
+~~~~~~~
+
+Every regional enable is a hub register loaded on the ungated branch, except the
+input region's ``v1``. The valid wave is ``v1``, the OR of the eight
+``core_enable_q`` registers formed at the hub, and ``v2`` to ``v6``, each loaded
+from the one before it at every edge. ``vK`` is high when some stage-K valid bit is
+1. Every region also opens for any ring access to its registers or macros, reads
+and writes alike, and is forced open by a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 14 29 24 18
+
+   * - region
+     - gate
+     - contents
+     - enable
+     - edges of a sample, then the closing edge
+   * - input
+     - ``u_gate_input``
+     - positions, ``valid2``, edge phases
+     - ``v1 | v2``
+     - 2, then 3
+   * - reduction
+     - ``u_gate_reduce``
+     - thresholds, slack, minimum trees, throttle, cluster minimum, period
+       accumulators and their registers
+     - ``v2 | v3 | v4 | v5``, threshold write, loop tick, loop-state clear
+     - 3 to 5, then 6
+   * - droop
+     - ``u_gate_droop``
+     - windows, sums, fill counts, droop flags, ``DROOP_DEPTH``
+     - ``v3 | v4``
+     - 4, then 5
+   * - histogram
+     - ``u_gate_hist``
+     - banks and their macros, ``HIST_*`` registers
+     - ``v4 | v5 | v6``, held for a whole access such as the 32-cycle clear
+     - 5 and 6, then 7
+   * - trace
+     - ``u_gate_trace``
+     - trace unit and its macros, ``TRACE_*`` registers
+     - ``(armed | triggered) & (v5 | v6)``
+     - 6, then 7
+   * - calibration and loop
+     - ``u_gate_cal``
+     - ``calibration``, ``volt_loop``, ``CAL_*`` and ``LOOP_*`` registers
+     - change pending or pass active, loop tick, request outstanding
+     - as needed
+
+The closing edge of each region loads its valid bits and flags with 0. Without it a
+valid bit left at 1 would be seen again at the next open edge and the old sample
+would be counted twice. The loop tick is part of the reduction enable, so the
+period accumulators are handed over and cleared at every tick, even in a period
+without samples. A unit that needs its region open at edge t signals the hub, which
+registers the request at edge t-1.
+
+The ungated branch clocks ``core_enable_q``, the hub (wave registers, tick counter,
+enable registers), the reset synchronizers and delay lines, the mclk ends of the
+crossings with their handshake state, and the request-outstanding flag.
+
+Capture gates
+~~~~~~~~~~~~~
+
+The capture gate of core c is enabled by the OR of that core's eight ``mon_valid``
+pins and ``core_enable_q[c]``. The registered term keeps the gate open for one
+closing edge after the last valid code. The valid pins sit in the middle of the
+core's pin stretch beside the gate, so the path is a few micrometres long.
+
+The valid pins carry an input delay of 471.5 ps (50% of the period), counted from
+the mean clock arrival L at the registers. An enable must reach the gate's ENA pin
+before the gate's own clock edge at G, so the window for the path from pin to ENA
+is 471.5 - (L - G) - t_setup - 28.3 ps. The capture gate drives its 112 flops
+through one level of leaf buffers. ``ICGx1_ASAP7_75t_R`` into four buffers (5 fF)
+takes 51.4 ps, and ``BUFx8_ASAP7_75t_L`` into 28 clock pins and their wire (20 fF)
+takes 42.5 ps, so L - G is about 95 ps. Early derate on the gate's clock path
+takes about 10 ps more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - item (ps)
+     - enable rising
+     - enable falling
+   * - half cycle left after the input delay
+     - 471.5
+     - 471.5
+   * - gate-to-leaf offset L - G
+     - -95.0
+     - -95.0
+   * - early derate on the gate's clock path
+     - -10.0
+     - -10.0
+   * - ENA setup of ``ICGx1_ASAP7_75t_R`` (30 ps slews)
+     - -65.4
+     - -48.3
+   * - setup uncertainty
+     - -28.3
+     - -28.3
+   * - window
+     - 272.8
+     - 289.9
+   * - port driver ``BUFx4_ASAP7_75t_R`` into 1.5 fF
+     - 36.0
+     - 42.2
+   * - ``OR5x1_ASAP7_75t_R`` (5 valids), into 2 fF
+     - 41.9
+     - 85.1
+   * - ``OR2x2_ASAP7_75t_R`` with the other 3 valids and ``core_enable_q``
+     - 30.4
+     - 37.8
+   * - path with 5% late derate
+     - 113.7
+     - 173.4
+   * - margin
+     - 159.1
+     - 116.5
+
+The margin also covers a capture rank whose leaves arrive up to 40 ps earlier than
+the mean, which is the most the skew target allows.
+
+Why a hub gate misses
+~~~~~~~~~~~~~~~~~~~~~
+
+A gate at the hub sees its edge at G = 90 to 110 ps while the leaves see theirs at
+260 to 310 ps, so L - G is 150 to 220 ps instead of 95 ps. Its enable would also
+gather the valids of all eight cores. Core 0's stretch lies about 72 um west of the
+hub and 51.5 um north of it, which takes about 124 um of wire in two buffered
+segments (Elmore delay about 6.4 ps each with the kit's M5 values).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - hub gate, L - G = 175 ps (ps)
+     - RVT
+     - LVT
+   * - window, enable rising (471.5 - 175 - 5 - 65.4 - 28.3)
+     - 197.8
+     - 197.8
+   * - window, enable falling (setup 48.3 ps)
+     - 214.9
+     - 214.9
+   * - port driver, OR4x1 and OR2x2 at the stretch, buffer, two wire segments,
+       OR4x1 and OR2x2 at the hub, OR2x2 with reset, rising, derated
+     - 313.8
+     - 249.8
+   * - the same path falling, derated
+     - 415.9
+     - 314.3
+   * - miss, rising and falling
+     - 116, 201
+     - 52, 99
+
+The gate misses in every threshold voltage, and by 45 ps more at L - G = 220 ps.
+The first code after idle would then not be captured, and the 6-cycle latency could
+not hold. The capture gates exist for that reason.
+
+Regional enables
+~~~~~~~~~~~~~~~~
+
+A regional enable is launched by a hub flop on the ungated branch at leaf time L
+and captured by the gate at G. Its window is 943 - 1.05 (L - G) - t_cq - t_setup -
+28.3 ps. With ``SDFHx1_ASAP7_75t_R`` clock-to-output of 90.7 ps (95.2 ps derated)
+and the gate setup of 65.4 ps, this is about 570 ps at L - G = 175 ps and 523 ps at
+the worst planned 220 ps. An enable register placed beside its gate uses a few
+picoseconds of that. The longest regional enable path is ``v1``, from the
+``core_enable_q`` flops at the pin stretches to the input gate, about 124 um of
+buffered wire and an OR of 8 and of 3. It takes about 301 ps falling in RVT cells
+with derate, which leaves at least 222 ps.
+
+Trunk
+~~~~~
+
+The trunk is one ``BUFx24_ASAP7_75t_L`` beside the mclk pin, driving a 98 um route
+on M6 straight to the hub. The six gate clock pins (2.06 fF each) and the root of
+the ungated branch load its far end with about 16.5 fF. The constraints put a
+``BUFx4_ASAP7_75t_R`` driver on the mclk port, which takes 41.2 ps into 4 fF. The
+BUFx24 takes about 39 ps into 34 fF, and the route (1.16 kOhm and 17.2 fF with the
+kit's M6 values) adds 29 ps by the Elmore sum. That gives 109 ps against 110 ps, too
+close to rely on. The trunk route is therefore drawn at double width, which halves
+its resistance and, with about a quarter more capacitance, brings the arrival to
+about 97 ps (estimate). No buffer is placed at the hub, because one would add about
+30 ps. The clock report gives the real figure.
+
+Gated share and idle power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of about 16,800 mclk flops, the 896 capture flops (5.3%) sit behind the capture
+gates and about 150 (under 1%) on the ungated branch. The rest, about 94%, sit
+behind a regional gate (estimate, target at least 90%). With valids low and the ring
+quiet, the last valid code closes the capture gate after edge 2 and the last
+regional gate after edge 7. Only the trunk, the ungated branch, the loop tick (one
+edge in ``2^P`` for the reduction and loop regions) and leakage then draw power.
+The idle ratio is measured on the testbench's workload run, between its idle and
+workload windows, and is set by that run.
+
+Shift mode
+~~~~~~~~~~
+
+In the ``shift`` mode ``scan_en`` drives the test enable (SE) of all 14 clock gates,
+so every gate is open while the chains shift. A reset also forces every regional
+gate open, so synchronous resets reach gated registers.
+
+Resets and crossings
+--------------------
+
+Each domain has its own active-low reset, asserted asynchronously and released at
+any time. It is synchronized in its own domain by a ``reset_sync``, which is
+bypassed when ``scan_mode`` is high. Functional registers reset synchronously,
+because no ASAP7 scan flop has an asynchronous reset.
+
+Before a domain's own logic resets, every domain that shares a crossing with it
+must know. Each reset is therefore also synchronized, assertion and release, into
+each far domain by a plain two-flop synchronizer of the far clock. The resetting
+domain's logic resets only after a fixed delay, a shift register of its own
+synchronized reset, and leaves reset the same number of cycles after the input
+rises. The delay must exceed the far synchronizer's time, two far edges and up to
+one far period of phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - reset
+     - far domains
+     - far synchronizer time
+     - own delay after its synchronizer
+   * - ``mclk_rst_n``
+     - pmc_clk, ring_clk
+     - 3 x 2 ns = 6 ns, 3 x 10 ns = 30 ns
+     - 40 mclk cycles = 37.7 ns
+   * - ``pmc_rst_n``
+     - mclk
+     - 3 x 0.943 ns = 2.8 ns
+     - 4 pmc_clk cycles = 8 ns
+   * - ``ring_rst_n``
+     - mclk
+     - 2.8 ns
+     - 2 ring_clk cycles = 20 ns
+
+The far-side copies drive the far ports directly (``pmc_volt_ready`` and
+``pmc_req_valid`` for an mclk reset, the ring node's not-ready answer), so those
+ports change only at their own clock's edges and accept nothing once the reset is
+known. The longest own path from a reset pin to reset logic is 4 ring_clk cycles
+(40 ns), and the specification asks each reset to be held low for 100 ns.
+
+Every crossing is a four-phase request and acknowledge, with ``sync_2ff`` on both
+signals and data held until the acknowledge. The held data registers have no reset,
+so a request that the far side has already seen still carries its data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - crossing
+     - data
+   * - ring_clk to mclk
+     - register or SRAM access (address, write data, command)
+   * - mclk to ring_clk
+     - read data and status
+   * - pmc_clk to mclk
+     - accepted voltage code
+   * - mclk to pmc_clk
+     - 16-bit request word
+
+``pmc_if`` keeps the last accepted voltage code, and a flag that one was taken,
+through a reset of the mclk domain alone. It sends the code again when the mclk
+domain leaves reset. That arrival is an operating-point change and starts a pass,
+so the thresholds never stay at their reset value while the PMC holds a voltage.
+
+Test
+----
+
+Scan replaces every functional flop with an ASAP7 scan flop after the floorplan.
+The 18 chains stay within one clock domain: chains 0 to 15 in mclk, chain 16 in
+pmc_clk and chain 17 in ring_clk. They are stitched by location after global
+placement, and no chain ends on a synchronizer's first stage (``meta_q``). The
+scan flops have only an inverting output, so a chain may invert its data.
+
+The ``shift`` mode runs all three clocks at 100 MHz with ``scan_mode`` and
+``scan_en`` high. ``scan_mode`` bypasses the reset synchronizers, so the tester
+drives each reset from its pin. ``scan_en`` selects the scan input of every flop and
+forces every clock gate open. Every port has a budget of 40% of the 10 ns shift
+period. With about 16,800 mclk flops in 16 chains, an mclk chain holds about 1,050
+flops, and the first synthesis sets the exact lengths.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as tall, at 54% starting utilization of
+cells and macros over the core area. The macro area is 8 x 6.08 x 16.80 + 2 x
+16.72 x 42.00 + 8.36 x 42.00 = 2,572.8 um2 (LEF sizes). The cells are about 17,000
+scan flops of 0.3645 um2 (``SDFHx1_ASAP7_75t_R``), 6,197 um2, and about 25,100
+other cells at an average near 0.108 um2 (a ``NAND2x1`` is 0.087 um2 and an
+``AO22x1`` 0.131 um2), 2,700 um2, near 8,900 um2 in all. The core area is then
+(8,900 + 2,573) / 0.54 = 21,246 um2, and with W = 2H the core is 206.1 x 103.1 um.
+These figures hold until the first synthesis gives the cell area.
+
+::
+
+    north pins:   core 0  |  core 1  |  core 2  |  core 3
+   +------+--------------------------------------------------+-------+
+   | CAL  | input, thresholds, slack, core min  (cores 0-3)  | TRACE |
+   | SRAM | droop filters cores 0-3                          |  odd  |
+   | ring |                                                  | thrtl |
+   mclk ==== trunk ===== cluster min ==== HUB ===========      PMC    east pins
+   |      | droop filters cores 4-7                          | vloop |
+   | HIST | input, thresholds, slack, core min  (cores 4-7)  | TRACE |
+   | x8   |                                                  | even  |
+   +------+--------------------------------------------------+-------+
+    south pins:   core 4  |  core 5  |  core 6  |  core 7
+
+Each core's tile runs from its edge toward the centre line in pipeline order:
+capture gate and capture rank in the middle of its pin stretch, bubble correction,
+thresholds and slack, core minimum, droop filter.
+
+Macros
+~~~~~~
+
+Positions are the lower-left corners in core coordinates for the 206.1 x 103.1 um
+core. Every macro is flush with the core edges, because row pieces under 14 um
+beside a macro get no tap cells. No macro is rotated. The macros have their signal
+pins on M4 along their west side, so a macro that faces east is mirrored (MY).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 16 14 16
+
+   * - instance
+     - master
+     - position (um)
+     - orientation
+     - pins face
+   * - ``u_cal.u_ram.u_macro``
+     - ``fakeram7_256x32``
+     - 0, 61.1
+     - MY
+     - east
+   * - ``u_trace.u_ram_odd.u_macro``
+     - ``fakeram_256x64``
+     - 189.38, 61.1
+     - R0
+     - west
+   * - ``u_trace.u_ram_even.u_macro``
+     - ``fakeram_256x64``
+     - 189.38, 0
+     - R0
+     - west
+   * - ``g_hist[c].u_hist.u_ram.u_macro``, c = 0 to 3
+     - ``fakeregfile_32x46``
+     - 10.08 c, 16.8
+     - MY
+     - east
+   * - ``g_hist[c].u_hist.u_ram.u_macro``, c = 4 to 7
+     - ``fakeregfile_32x46``
+     - 10.08 (c - 4), 0
+     - MY
+     - east
+
+The register files form two rows of four in the south-west corner, 40.3 um wide
+and 33.6 um tall, each with a pin channel of 4.0 um to its east.
+
+Keep-outs
+~~~~~~~~~
+
+Every macro has a placement halo of 1 um. The pin channels east of the register
+files are placement blockages over their full 4.0 um, because rows that short would
+get no taps. The gap of 19.1 um between the two trace SRAMs stays open, since its
+rows reach the rest of the core.
+
+Pins
+~~~~
+
+Pins on the north and south edges use M5 and pins on the east and west edges use
+M4, both at a 0.048 um track pitch. The requirement column counts four tracks a pin
+(0.192 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 10 22 16
+
+   * - edge
+     - ports
+     - pins
+     - free edge (um)
+     - needed (um)
+   * - north
+     - monitors 0 to 31 (cores 0 to 3), 112 pins a core
+     - 448
+     - 206.1 - 8.36 - 16.72 = 181.0, 45.3 a core
+     - 21.5 a core
+   * - south
+     - monitors 32 to 63 (cores 4 to 7), 112 pins a core
+     - 448
+     - 206.1 - 40.3 - 16.72 = 149.1, 37.3 a core
+     - 21.5 a core
+   * - east
+     - ``thr_level``, both PMC handshakes, ``pmc_clk``, ``pmc_rst_n``
+     - 46
+     - 103.1 - 2 x 42.0 = 19.1
+     - 8.8
+   * - west
+     - ``mclk``, ``mclk_rst_n``, ring, ``ring_clk``, ``ring_rst_n``,
+       ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 60
+     - 103.1 - 42.0 - 33.6 = 27.5
+     - 11.5
+
+Each core's 112 monitor pins (96 code, 8 valid and 8 edge bits) lie in one
+contiguous stretch of its edge, cores in index order from west to east, with the 8
+``mon_valid`` pins in the middle of the stretch beside the capture gate. The east
+pins pass between the two trace SRAMs. ``mclk`` sits at the middle of the west edge
+(y = 51.5 um), which falls inside the free span from 33.6 to 61.1 um.
+
+Power grid
+----------
+
+Signals use M1 to M7. The supply grid has M1 and M2 rails along the rows, M5 and M6
+straps, and M8 and M9 straps, and the block's supply pins are the M9 straps. M8 and
+M9 carry nothing else. The macros bring VDD and VSS out as M4 stripes across their
+full width, which the M5 straps join. A register file is 6.08 um wide, so the M5
+straps over the south-west corner must leave at least one VDD and one VSS strap
+over every register file.
+
+For the IR analysis the macros draw 3 mW (``fakeram_256x64``), 2 mW
+(``fakeram7_256x32``) and 1.5 mW (``fakeregfile_32x46``), 20 mW in all, and the
+standard cells draw what the workload run gives. The static drop limit is 3% of
+each rail. Drops of the block grid and of the chip grid above it add, so the limit
+is shared between the two levels. The block grid is sized to hold its own drop,
+measured from its M9 pins, to half the limit (1.5%), which leaves the other half to
+the chip grid.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - unit
+     - cells (estimate, DROOP_WINDOW = 16)
+     - cells after the first synthesis
+   * - monitor input and bubble correction
+     - 4,000
+     -
+   * - thresholds and slack
+     - 3,500
+     -
+   * - minimum trees
+     - 2,500
+     -
+   * - throttle
+     - 1,000
+     -
+   * - droop filters (10,240 window bits, entry enables, oldest-sample
+       multiplexers, sums and compares)
+     - 21,100
+     -
+   * - histogram logic
+     - 2,500
+     -
+   * - trace logic
+     - 1,500
+     -
+   * - calibration and voltage loop
+     - 2,500
+     -
+   * - ring, PMC and register access
+     - 3,000
+     -
+   * - clock hub
+     - 300
+     -
+   * - total cells
+     - 42,100
+     -
+   * - placed instances (with taps, clock and repair buffers)
+     - 50,100
+     -
+
+``DROOP_WINDOW`` (8 to 32, planned 16) is the sizing parameter. Each step adds 640
+window bits (64 monitors of 10 bits), 64 entry enables and their multiplexer inputs,
+about 1,140 placed instances and about 290 um2 of cells. The range therefore spans
+about 41,000 placed instances (core near 184 x 92 um) at 8 to 68,000 (near 244 x
+122 um) at 32. The first synthesis counts the cells and sets the parameter to come
+nearest 50,000 placed instances, expected at 16, and the outline follows from its
+cell area. SLVT cells must stay at or below 32% of the cells.
+
+Verification
+------------
+
+The reference model and the self-checking testbench are written from the Bourne-AVS
+interface specification, the testbench by an engineer other than the RTL's author.
+The testbench has the following runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - run
+     - checks
+     - figure
+   * - workload
+     - all 64 codes valid every cycle with varied codes, then an idle stretch
+       for the idle power window
+     - ``codes_per_cycle`` (64)
+   * - wake
+     - idle and wake, sleeping cores among running ones, single and
+       alternate-cycle codes, first code after idle
+     - ``code_to_throttle_cycles`` (at most 6)
+   * - recal
+     - operating-point changes singly and as a fast ramp, ``CAL_BAND`` writes,
+       thresholds read back
+     - ``recalibration_cycles`` (at most 80)
+   * - throttle
+     - hysteresis, dwell in valid samples, no fall during a pass
+     -
+   * - droop
+     - window filling, depth, droop flags in the trace and the request word
+     -
+   * - hist
+     - setup with the cluster idle, single, alternate and same-bin samples,
+       readout, clear, refusals while running
+     -
+   * - trace
+     - setup and arm while idle, each trigger, gaps in the post-trigger count,
+       stop while the cores sleep, refused readout
+     -
+   * - loop
+     - request words, mid-period droop, idle periods, outstanding requests
+     -
+   * - reset_mclk
+     - mclk reset alone in mid-traffic, access in the first cycle after it,
+       resent voltage code
+     -
+   * - reset_pmc
+     - pmc_clk reset alone in mid-traffic, access in the first cycle after it
+     -
+   * - reset_ring
+     - ring_clk reset alone in mid-traffic, access in the first cycle after it
+     -
+   * - ring
+     - packet format, hop counts, responses, bad addresses, dropped second
+       request
+     -
+
+The sign-off command checks the testbench on the RTL and the netlists, coverage,
+mutants, equivalence, crossings, timing in both modes at SS and FF, the layout, the
+power grid and the static IR drop. The project's own scripts cover the rest: a scan
+shift simulation through every chain, a four-state simulation of the testbench in
+which no control output is unknown once its domain's reset has acted, the
+per-region clock report with the idle power ratio, the SLVT share, and the
+floorplan and scan check that holds the placed design to the outline,
+utilization, keep-outs, pin sides and stretches, macro positions and orientations,
+chains and routing layers.
