@@ -1,0 +1,190 @@
+Bourne-AVS design review
+========================
+
+The plan of Bourne-AVS was reviewed against the requirements before design work
+began, and again after the first fixes. Each finding below was shown with a
+concrete failing case. D1 to D10 are the findings of the first review and R1 to R5
+those of the second. Every fix is part of the Bourne-AVS design specification. A
+run name refers to the testbench's runs listed there, and a flow item to the clock
+report, the floorplan check or the first synthesis.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - First valid code after idle with the input gate at the hub. The OR of the
+       valids, its wire and the gate's 175 to 220 ps lead on the leaves leave
+       the enable 50 to 250 ps late in RVT and LVT cells, so the code is never
+       captured.
+     - high
+     - Eight capture gates at leaf level on the ungated branch, one in each
+       core's pin stretch, each enabled by its own core's valids. The regional
+       input gate serves edge 2 onward.
+     - wake, clock report
+   * - D2
+     - One valid code after idle. The bank reads its bin at edge 5, the gate is
+       closed at edge 6 and the increment is never written. With codes on
+       alternate cycles nothing is ever counted.
+     - medium
+     - The histogram enable covers the read and the write edge of every sample,
+       and only a valid read is written.
+     - hist, wake
+   * - D3
+     - Loop period of 2^10 cycles with a 5-cycle droop while the loop region is
+       closed. The worst slack of the period is missed, the loop lowers the
+       voltage and request bits 10 and 11 stay clear.
+     - high
+     - The period accumulators sit beside the cluster minimum in the reduction
+       region and are handed to the loop at each tick. A period without a
+       sample changes nothing.
+     - loop
+   * - D4
+     - One core asleep among running ones. Its monitors show the largest slack,
+       bin 31 of its bank fills, and at wake every window mean is so high that
+       all its monitors flag a droop and fire the trace and request bit 10.
+     - medium
+     - A valid bit travels with every slack and minimum, and windows, banks and
+       the loop take only valid samples.
+     - wake, droop, hist
+   * - D5
+     - A core at level 2 one dwell count short of a fall when the cluster goes
+       idle. At wake the throttle evaluates the stale minimum twice and drops
+       to level 1 for two cycles.
+     - medium
+     - Valid bits are the load enables of the minimum, throttle and cluster
+       registers, and the dwell counts valid samples only.
+     - wake, throttle
+   * - D6
+     - Trace armed while the cores sleep. The closed gate loses the write and the
+       trace never records. A triggered trace whose codes stop keeps its
+       post-trigger records outstanding, and every readout is refused until the
+       cores wake.
+     - high
+     - Every region opens for every ring access to it, reads and writes alike.
+       A stop command ends a trace in any state (R5).
+     - trace, hist, ring
+   * - D7
+     - mclk reset while a request crosses to pmc_clk. The held word is cleared,
+       the PMC takes a request of 0x0000, and ``pmc_volt_ready`` stays high long
+       enough to accept and lose a voltage code.
+     - high
+     - Each reset reaches the far side of every crossing before the resetting
+       domain's logic resets, the far side drives its ready, valid and status
+       low, and held data registers have no reset.
+     - reset_mclk, reset_pmc, reset_ring
+   * - D8
+     - A PMC ramp of 20 codes 25 cycles apart. Each change restarts the pass
+       after monitor 17, so monitors 18 to 63 keep old thresholds for 546
+       cycles and no level can fall meanwhile.
+     - high
+     - A rolling pass takes the newest fraction at once and continues until 64
+       monitors in a row hold it.
+     - recal
+   * - D9
+     - At a window of 16 the droop filters need at least 21,100 cells against
+       16,000 planned, and a window step costs about 1,140 placed instances
+       rather than 840.
+     - medium
+     - Size table and outline rebuilt at about 50,100 placed instances.
+     - first synthesis
+   * - D10
+     - Each core's valid pins were placed both in the middle of its stretch and
+       grouped at the hub's position. No pin script can meet both.
+     - medium
+     - The valids stay in the middle of their core's stretch beside its capture
+       gate.
+     - floorplan check
+   * - R1
+     - A single valid code after idle. The capture gate closes after edge 1, so
+       the capture rank keeps its valid bits at 1, and the next open edge of the
+       input region takes the same sample again. Every later stage counts it
+       twice.
+     - high
+     - Every valid-wave gate opens for one closing edge after its last valid,
+       at which valid bits and flags load 0. The capture enable adds the
+       registered ``core_enable_q[c]``.
+     - wake, hist
+   * - R2
+     - The cores go idle for several loop periods after a period with samples.
+       The reduction region stays closed at the ticks, so the accumulators are
+       never cleared, and the loop takes the stale period again at every tick,
+       adding its error to the integral and sending a request each time.
+     - high
+     - The loop tick is part of the reduction region's enable, so the
+       accumulators are handed over and cleared at every tick.
+     - loop
+   * - R3
+     - mclk reset just before a pmc_clk edge at which the PMC offers a code.
+       The far-side copy of the reset asserts asynchronously, so
+       ``pmc_volt_ready`` can fall inside the PMC's setup window and the two
+       sides disagree on whether the code was taken. The far-side register
+       would also need an asynchronous reset that no ASAP7 scan flop has.
+     - high
+     - Each reset is synchronized, assertion and release, into every far
+       domain by a two-flop synchronizer of the far clock, and the resetting
+       domain's logic resets only after a fixed delay of 40 mclk, 4 pmc_clk or
+       2 ring_clk cycles. Far ports are driven from the far-side copy.
+     - reset_mclk, reset_pmc, reset_ring
+   * - R4
+     - A reset of the mclk domain alone. The voltage code returns to 0 and no
+       pass runs until the PMC happens to change voltage, so the thresholds stay
+       at their reset values and the throttle misreads every slack.
+     - high
+     - ``pmc_if`` keeps the last accepted code through an mclk-only reset and
+       sends it again when mclk leaves reset, which starts a pass.
+     - reset_mclk, recal
+   * - R5
+     - A triggered trace with codes that pause for one cycle. The wave ends,
+       the trace stops at its closing edge, and most post-trigger records are
+       never written.
+     - medium
+     - A gap only pauses the post-trigger count. A trace stops at the end of
+       its count or by the stop command, in any state.
+     - trace
+
+Items found to hold
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 38 22
+
+   * - item
+     - figure
+     - covered by
+   * - code-to-throttle latency
+     - 5 cycles against 6
+     - wake
+   * - recalibration
+     - 3 + 64 + 4 = 71 cycles, 76 with the crossing and wake, against 80
+     - recal
+   * - histogram read-modify-write loop
+     - about 788 of 943 ps in RVT cells (estimate)
+     - first synthesis
+   * - capture-gate enable window
+     - at least 116 ps of margin in RVT cells
+     - clock report
+   * - regional enable window from hub registers
+     - about 570 ps, at least 523 ps
+     - clock report
+   * - gate arrival
+     - about 97 ps against 110 ps (estimate)
+     - clock report
+   * - macro sizes and core outline
+     - 2,572.8 um2 of macros, core near 206 x 103 um
+     - floorplan check
+   * - pin counts against edge lengths
+     - every edge holds its pins at four tracks a pin
+     - floorplan check
+
+The static IR drop was not recomputed in review, because it depends on the
+workload's cell power. The sign-off run measures it.
