@@ -604,17 +604,19 @@ and 33.6 um tall, each with a pin channel of 4.0 um to its east.
 Keep-outs
 ~~~~~~~~~
 
-Every macro has a placement halo of 1 um. The pin channels east of the register
-files are placement blockages over their full 4.0 um, because rows that short would
-get no taps. The gap of 19.1 um between the two trace SRAMs stays open, since its
-rows reach the rest of the core.
+Every macro has a keep-out of 2 um on each side, in which the rows are cut, so
+the halo holds no cells and leaves no short row pieces. The 4.0 um pin channels
+east of the register files lie wholly within the halos of their neighbours and hold
+no cells. The gap between the two trace SRAMs, 19.1 um less the halos, stays open
+because its rows reach the rest of the core. Pins keep the same 2 um clear of a
+macro's edge.
 
 Pins
 ~~~~
 
 Pins on the north and south edges use M5 and pins on the east and west edges use
-M4, both at a 0.048 um track pitch. The requirement column counts four tracks a pin
-(0.192 um).
+M4, both at a 0.048 um track pitch. The free edge leaves out the macros and their
+2 um keep-outs, and the last column counts four tracks a pin (0.192 um).
 
 .. list-table::
    :header-rows: 1
@@ -628,40 +630,65 @@ M4, both at a 0.048 um track pitch. The requirement column counts four tracks a 
    * - north
      - monitors 0 to 31 (cores 0 to 3), 112 pins a core
      - 448
-     - 206.1 - 8.36 - 16.72 = 181.0, 45.3 a core
+     - 206.1 - 8.36 - 16.72 - 4 = 177.0, 44.3 a core
      - 21.5 a core
    * - south
      - monitors 32 to 63 (cores 4 to 7), 112 pins a core
      - 448
-     - 206.1 - 40.3 - 16.72 = 149.1, 37.3 a core
+     - 206.1 - 40.3 - 16.72 - 4 = 145.1, 36.3 a core
      - 21.5 a core
    * - east
      - ``thr_level``, both PMC handshakes, ``pmc_clk``, ``pmc_rst_n``
      - 46
-     - 103.1 - 2 x 42.0 = 19.1
+     - 103.1 - 2 x 42.0 - 4 = 15.1
      - 8.8
    * - west
      - ``mclk``, ``mclk_rst_n``, ring, ``ring_clk``, ``ring_rst_n``,
        ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 60
-     - 103.1 - 42.0 - 33.6 = 27.5
+     - 103.1 - 42.0 - 33.6 - 4 = 23.5
      - 11.5
 
 Each core's 112 monitor pins (96 code, 8 valid and 8 edge bits) lie in one
 contiguous stretch of its edge, cores in index order from west to east, with the 8
 ``mon_valid`` pins in the middle of the stretch beside the capture gate. The east
 pins pass between the two trace SRAMs. ``mclk`` sits at the middle of the west edge
-(y = 51.5 um), which falls inside the free span from 33.6 to 61.1 um.
+(y = 51.5 um), which falls inside the free span from 35.6 to 59.1 um. The pins of
+each stretch are spread evenly over it, about 0.4 um apart on the north edge.
 
 Power grid
 ----------
 
-Signals use M1 to M7. The supply grid has M1 and M2 rails along the rows, M5 and M6
-straps, and M8 and M9 straps, and the block's supply pins are the M9 straps. M8 and
-M9 carry nothing else. The macros bring VDD and VSS out as M4 stripes across their
-full width, which the M5 straps join. A register file is 6.08 um wide, so the M5
-straps over the south-west corner must leave at least one VDD and one VSS strap
-over every register file.
+Signals use M1 to M7. The supply grid is built from these layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - layers
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+     - role
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - 0.12
+     - 5.4
+     - vertical straps, joining the macros' M4 supply stripes
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal straps
+   * - M8, M9
+     - 1.6
+     - 16.0
+     - upper straps, the M9 straps being the block's supply pins
+
+M8 and M9 carry nothing else. The macros bring VDD and VSS out as M4 stripes across
+their full width. A register file is 6.08 um wide, so the M5 pitch must stay below
+6.08 um to put a VDD and a VSS strap over every register file, and 5.4 um does.
 
 For the IR analysis the macros draw 3 mW (``fakeram_256x64``), 2 mW
 (``fakeram7_256x32``) and 1.5 mW (``fakeregfile_32x46``), 20 mW in all, and the
