@@ -482,7 +482,8 @@ one far period of phase.
 The far-side copies drive the far ports directly (``pmc_volt_ready`` and
 ``pmc_req_valid`` for an mclk reset, the ring node's not-ready answer), so those
 ports change only at their own clock's edges and accept nothing once the reset is
-known. The longest own path from a reset pin to reset logic is 4 ring_clk cycles
+known. For an mclk reset a second far-side copy, synchronized from the end of the
+delay line, keeps the far ports closed until the mclk logic has left reset. The longest own path from a reset pin to reset logic is 4 ring_clk cycles
 (40 ns), and the specification asks each reset to be held low for 100 ns.
 
 Every crossing is a four-phase request and acknowledge, with ``sync_2ff`` on both
@@ -519,8 +520,8 @@ placement, and no chain ends on a synchronizer's first stage (``meta_q``). The
 scan flops have only an inverting output, so a chain may invert its data.
 
 The ``shift`` mode runs all three clocks at 100 MHz with ``scan_mode`` and
-``scan_en`` high. ``scan_mode`` bypasses the reset synchronizers, so the tester
-drives each reset from its pin. ``scan_en`` selects the scan input of every flop and
+``scan_en`` high. ``scan_mode`` bypasses the reset synchronizers and the delay
+lines, so the tester drives each reset from its pin. ``scan_en`` selects the scan input of every flop and
 forces every clock gate open. Every port has a budget of 40% of the 10 ns shift
 period. With about 16,800 mclk flops in 16 chains, an mclk chain holds about 1,050
 flops, and the first synthesis sets the exact lengths.
