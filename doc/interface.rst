@@ -48,8 +48,8 @@ port               dir   width  clock      function
 In functional operation ``scan_mode`` and ``scan_en`` are held at 0. A transfer
 on either PMC interface takes place at a ``pmc_clk`` rising edge at which both
 its valid and its ready are high. A valid, once raised, stays high with its data
-held until the transfer, except when the block's own logic behind the port is
-in reset (see Resets).
+held until the transfer, except once a reset of the logic behind the port has
+been made known to the port's own clock domain (see Resets).
 
 Number formats
 --------------
@@ -149,8 +149,9 @@ Bank ``c`` counts the core samples of core ``c`` while its bit of
 otherwise. Counts are 46 bits and saturate at 2^46 - 1. Every sample counts
 exactly once, however samples follow each other; the bank's internal
 forwarding makes back-to-back samples of one bin count correctly. A sample
-counts if the run bit is set at the edge at which its core minimum is
-registered (cycle 4 of the pipeline).
+counts if the run bit is set when its bin is read (cycle 5 of the pipeline). A
+sample that reaches its bank within two cycles of a write of ``HIST_RUN`` may
+count or not; that order is free.
 
 Trace
 ~~~~~
@@ -429,12 +430,18 @@ mclk domain              ``pmc_volt_ready`` and ``pmc_req_valid`` low from two p
                          edges after ``mclk_rst_n`` falls; requests for the node are
                          answered with status 2 from two ring_clk edges after it falls;
                          the pmc_clk side sends its last code again when the reset ends
-pmc_clk domain           ``pmc_volt_ready`` and ``pmc_req_valid`` low at once (own
-                         domain); an outstanding request is dropped in mclk, and the
-                         loop goes on
-ring_clk domain          ``ring_out_valid`` low; an access already passed to mclk
+pmc_clk domain           ``pmc_volt_ready`` and ``pmc_req_valid`` low from two pmc_clk
+                         edges after ``pmc_rst_n`` falls (own synchronizer); an
+                         outstanding request is dropped in mclk, and the loop goes on
+ring_clk domain          ``ring_out_valid`` low from two ring_clk edges after
+                         ``ring_rst_n`` falls; an access already passed to mclk
                          completes there and its response is lost
 ======================== ==============================================================
+
+Requests for the node are answered with status 2 from the time an mclk reset is
+made known to the ring_clk domain until the mclk logic has left reset. An
+access already passed to mclk before that is either completed and answered
+with its own status, or answered with status 2; that order is free.
 
 Every control output (``thr_level``, ``pmc_req_valid``, ``pmc_volt_ready``,
 ``ring_out_valid``) has a known value once its domain's reset has acted.
