@@ -181,7 +181,8 @@ module clock_hub
   end
 
   assign period_mask = 20'((21'd1 << period_bits) - 21'd1);
-  assign tick_soon   = loop_enable && !loop_clear && count_q == period_mask - 20'd1;
+  // count_q never exceeds the mask, so it is one short of the mask when only bit 0 differs
+  assign tick_soon   = loop_enable && !loop_clear && (count_q ^ period_mask) == 20'd1;
 
   always_ff @(posedge mclk) begin
     if (mclk_rst || loop_clear) begin
