@@ -124,8 +124,8 @@ module calibration (
     end
   end
 
-  // A change restarts the count of 64 reads but not the monitor pointer. Reads
-  // issued from the next edge on meet the new fraction at the multiply.
+  // a change restarts the count of 64 reads but not the monitor pointer, and reads
+  // issued from the next edge on meet the new fraction at the multiply
   assign reading = remaining_q != 7'd0;
 
   always_ff @(posedge clk) begin
@@ -215,7 +215,7 @@ module calibration (
 
   assign thr_write_soon = b_valid_q;
 
-  // The pass ends at the edge that writes its last threshold.
+  // the pass ends at the edge that writes its last threshold
   assign pass_end = thr_wr_en && !b_valid_q && !a_valid_q && !read_valid_q && !reading;
 
   always_ff @(posedge clk) begin

@@ -142,8 +142,8 @@ module clock_hub
     .rst       (mclk_pin_ring)
   );
 
-  // The pin copy asserts early, and the copy of the delayed reset keeps the far
-  // ports closed until the mclk logic has left reset.
+  // the pin copy asserts early, and the copy of the delayed reset keeps the far
+  // ports closed until the mclk logic has left reset
   sync_2ff u_mclk_held_pmc (
     .clk (pmc_clk),
     .d   (mclk_delay_q[MCLK_DELAY-1]),

@@ -39,7 +39,7 @@ module pmc_if (
     .q   (req_sync)
   );
 
-  // The pin reset closes both ports at once, ahead of the synchronized reset.
+  // the pin reset closes both ports at once, ahead of the synchronized reset
   assign pmc_req_valid = req_valid_q & !mclk_reset & pmc_rst_n;
   assign req_taken     = pmc_req_valid & pmc_req_ready;
   assign req_load      = req_sync & !req_valid_q & !req_ack;
@@ -80,7 +80,7 @@ module pmc_if (
     end
   end
 
-  // The last code is kept through an mclk reset and sent again after it.
+  // the last code is kept through an mclk reset and sent again after it
   always_ff @(posedge pmc_clk) begin
     if (rst) begin
       code_req    <= 1'b0;

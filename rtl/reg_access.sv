@@ -132,6 +132,11 @@ module reg_access
   logic [4:0]  region;
   logic [31:0] read_word;
   logic        bad;
+  logic        bad_q;
+  logic        hist_bin_q;
+  logic        trace_record_q;
+  logic        cal_sram_q;
+  logic        hist_clear_q;
   logic        reg_write;
   logic        issue;
   logic [1:0]  band_index;
@@ -347,41 +352,53 @@ module reg_access
     endcase
   end
 
-  assign bad     = !known || (write_q && !writable);
-  assign is_unit = is_hist_bin || is_trace_record || is_cal_sram || (write_q && addr_q == ADDR_HIST_CLEAR);
+  assign bad = !known || (write_q && !writable);
 
-  // The region stays open from one edge before the access to one edge after
-  // its unit has answered.
+  // decode is registered at the wake edge to keep it off the access strobes
+  always_ff @(posedge clk_free) begin
+    if (state_q == WAKE) begin
+      bad_q          <= bad;
+      hist_bin_q     <= is_hist_bin;
+      trace_record_q <= is_trace_record;
+      cal_sram_q     <= is_cal_sram;
+      hist_clear_q   <= write_q && addr_q == ADDR_HIST_CLEAR;
+    end
+  end
+
+  assign is_unit = hist_bin_q || trace_record_q || cal_sram_q || hist_clear_q;
+
+  // the region stays open from one edge before the access to one edge after
+  // its unit has answered
   assign access_regions = (state_q == WAKE || state_q == ISSUE || state_q == WAIT) ? region : '0;
 
   // strobes at the access edge
-  assign issue      = state_q == ISSUE && !bad;
+  assign issue      = state_q == ISSUE && !bad_q;
   assign reg_write  = issue && write_q;
   assign band_write = reg_write && addr_q == ADDR_CAL_BAND;
   assign loop_clear = reg_write && addr_q == ADDR_LOOP_CTRL;
 
   assign clear_mask    = wdata_q[7:0];
   assign clear_running = |(clear_mask & hist_run);
-  assign clear_refused = reg_write && addr_q == ADDR_HIST_CLEAR && clear_running;
+  assign clear_refused = issue && hist_clear_q && clear_running;
   assign unit_start    = issue && is_unit && !clear_refused;
 
   always_comb begin
     hist_acc_valid = '0;
-    if (issue && is_hist_bin) begin
+    if (issue && hist_bin_q) begin
       hist_acc_valid[addr_q[8:6]] = 1'b1;
     end
-    if (reg_write && addr_q == ADDR_HIST_CLEAR && !clear_running) begin
+    if (issue && hist_clear_q && !clear_running) begin
       hist_acc_valid = clear_mask;
     end
   end
 
-  assign hist_acc_clear  = !is_hist_bin;
+  assign hist_acc_clear  = !hist_bin_q;
   assign hist_acc_addr   = addr_q[5:0];
-  assign trace_acc_valid = issue && is_trace_record;
+  assign trace_acc_valid = issue && trace_record_q;
   assign trace_acc_addr  = addr_q[9:0];
   assign trace_cmd_valid = reg_write && addr_q == ADDR_TRACE_CMD;
   assign trace_cmd       = wdata_q[2:0];
-  assign cal_acc_valid   = issue && is_cal_sram;
+  assign cal_acc_valid   = issue && cal_sram_q;
   assign cal_acc_write   = write_q;
   assign cal_acc_addr    = addr_q[7:0];
   assign cal_acc_wdata   = wdata_q;
@@ -411,9 +428,9 @@ module reg_access
     if (state_q == ISSUE) begin
       pending_q      <= hist_acc_valid;
       hist_refused_q <= 1'b0;
-      if (is_trace_record) begin
+      if (trace_record_q) begin
         unit_q <= UNIT_TRACE;
-      end else if (is_cal_sram) begin
+      end else if (cal_sram_q) begin
         unit_q <= UNIT_CAL;
       end else begin
         unit_q <= UNIT_HIST;
@@ -482,7 +499,7 @@ module reg_access
         response_rdata <= read_word;
       end
       ISSUE: begin
-        if (bad) begin
+        if (bad_q) begin
           response_status <= STATUS_BAD;
         end else if (clear_refused) begin
           response_status <= STATUS_REFUSED;

@@ -170,7 +170,7 @@ module ring_if (
     end
   end
 
-  // response word: read data, write data for a write, 0 on any other status
+  // response word
   always_ff @(posedge ring_clk) begin
     if (state_q == IDLE && complete && mclk_reset) begin
       send_status_q <= NOT_READY;
@@ -204,7 +204,7 @@ module ring_if (
     endcase
   end
 
-  // output stage: forwarded bytes one cycle late, hop count less one on requests
+  // output stage
   always_ff @(posedge ring_clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;

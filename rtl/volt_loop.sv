@@ -83,7 +83,7 @@ module volt_loop (
     end
   end
 
-  // tick pipeline: error, products, integral, code
+  // tick pipeline
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       go_q <= '0;
@@ -162,8 +162,8 @@ module volt_loop (
     .q   (req_ack_sync)
   );
 
-  // A PMC reset drops the request in flight. Later requests wait in the
-  // crossing until the pmc_clk side has left reset.
+  // a PMC reset drops the request in flight, and later requests wait in the
+  // crossing until the pmc_clk side has left reset
   always_ff @(posedge clk_free) begin
     pmc_reset_q <= pmc_reset;
   end
