@@ -30,7 +30,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/bourne_avs.v $(FUNC_SDC) flow/config.mk \
   flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/clock_gates.tcl flow/scan_stitch.tcl
 
-.PHONY: synth floorplan globalplace place clean-flow
+.PHONY: synth floorplan globalplace place check-floorplan clean-flow
 .PHONY: run-synth run-floorplan run-globalplace run-place
 
 synth:
@@ -73,6 +73,18 @@ place: globalplace
 run-place:
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	EXPORT_DB=$(ORFS_RESULTS)/3_place.odb EXPORT_DEF=$(FLOW_DIR)/placed.def EXPORT_NETLIST=$(FLOW_DIR)/placed.v $(EXPORT)
+
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(ASAP7_LEF)/fakeregfile_32x46.lef $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeram7_256x32.lef
+CHECK := LEF_FILES="$(CHECK_LEFS)" FLOW_CONFIG=flow/config.mk $(PNR_EXE) -exit scripts/check_floorplan.tcl
+
+check-floorplan: place
+	CHECK_DEF=$(FLOW_DIR)/floorplan.def CHECK_STAGE=floorplan $(CHECK) > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(FLOW_DIR)/check_floorplan.log; exit $$status
+	CHECK_DEF=$(FLOW_DIR)/placed.def CHECK_STAGE=placed $(CHECK) > $(FLOW_DIR)/check_placed.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(FLOW_DIR)/check_placed.log; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/orfs $(FLOW_DIR)/synth $(STAMPS) $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v

@@ -25,9 +25,26 @@ proc height_of {inst} {
 }
 
 # The pins of every SRAM lie on its west edge. MY turns them to the east without rotating the macro.
+# place_macro puts the pins on tracks, which can move the macro a little past the core edge, so it is
+# moved back in by the overshoot and placed again.
 proc place_at {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-  $inst setPlacementStatus FIRM
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  for {set try 0} {$try < 4} {incr try} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set box [$inst getBBox]
+    set dx [expr {max(0, [$core xMin] - [$box xMin]) - max(0, [$box xMax] - [$core xMax])}]
+    set dy [expr {max(0, [$core yMin] - [$box yMin]) - max(0, [$box yMax] - [$core yMax])}]
+    if {$dx == 0 && $dy == 0} {
+      $inst setPlacementStatus FIRM
+      return
+    }
+    set x [expr {$x + 2.0 * $dx / $units}]
+    set y [expr {$y + 2.0 * $dy / $units}]
+  }
+  error "[$inst getName] does not fit inside the core at its corner"
 }
 
 # trace SRAMs flush with the east edge, pins to the west, odd half in the north-east corner
