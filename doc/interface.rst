@@ -107,8 +107,8 @@ sample with slack ``s``:
 2. If the target is above ``L``, ``L`` takes the target at once and ``n`` is
    cleared.
 3. Otherwise, if ``L > 0``, ``s >= DOWN[L]`` and no recalibration is active,
-   ``n`` counts up. When ``n + 1`` reaches ``DWELL`` (a ``DWELL`` of 0 acts as
-   1), ``L`` falls by one and ``n`` is cleared.
+   ``n`` counts up. When ``n + 1`` reaches or passes ``DWELL`` (a ``DWELL`` of
+   0 acts as 1), ``L`` falls by one and ``n`` is cleared.
 4. In every other case ``n`` is cleared.
 
 A core without a sample holds ``L`` and ``n``. ``thr_level`` is the level
@@ -167,6 +167,9 @@ code  state       meaning
 3     stopped     recording ended; records may be read
 ===== =========== ===========================================================
 
+Histogram counts are unknown after a reset until the bank is cleared with
+``HIST_CLEAR``.
+
 Writing ``TRACE_CMD`` with the arm bit clears the write pointer, the wrapped
 flag, the sample count and the causes, and enters the armed state. In the armed
 and triggered states every cluster sample counts; every ``TRACE_RATE + 1``-th
@@ -180,11 +183,14 @@ conditions holds: a droop flag of any core in that sample (``TRACE_MASK`` bit
 changed by that sample (bit 2). Writing ``TRACE_CMD`` with the trigger bit
 triggers an armed trace at once, with or without samples. On a trigger the
 trace enters the triggered state, records the cause, and loads the post-trigger
-count from ``TRACE_POST``. Each record written after the triggering sample
-decrements the count; when it is zero the trace stops. A gap in the samples
+count from ``TRACE_POST``. The triggering sample is recorded only when the
+rate selects it. Each record written after the triggering sample decrements the
+count; when it is zero the trace stops. A gap in the samples
 only pauses the count. Writing ``TRACE_CMD`` with the stop bit stops the trace
 in any state, so a trace can be ended and read while the cores sleep. A
-``TRACE_POST`` of 0 stops the trace at the trigger.
+``TRACE_POST`` of 0 stops the trace at the trigger. A trigger command to a
+trace that is not armed is ignored, a stop command always sets the stop-command
+cause, and a command at the edge of a sample acts after that sample.
 
 Record format:
 
@@ -196,7 +202,7 @@ bits      content
 31:16     ``thr_level`` after this sample (core ``c`` at ``2c+17:2c+16``)
 39:32     droop flag of each core for this sample
 40        this sample triggered the trace
-63:41     sample count since arm (every cluster sample, wrapping)
+63:41     cluster samples since arm before this one (wrapping)
 ========= =================================================================
 
 Calibration
@@ -266,7 +272,8 @@ non-zero after a sample. At the end of a period (a tick):
 
 In every case the period's figures start afresh, with the sample of the tick's
 own edge as the first of the new period. A write of ``LOOP_CTRL`` clears the
-integral, the period's figures and the period count.
+integral, the period's figures and the period count, and the sample at the
+write's edge is the first of the new period.
 
 Request word on ``pmc_req_data``:
 
