@@ -152,6 +152,8 @@ forwarding makes back-to-back samples of one bin count correctly. A sample
 counts if the run bit is set when its bin is read (cycle 5 of the pipeline). A
 sample that reaches its bank within two cycles of a write of ``HIST_RUN`` may
 count or not; that order is free.
+Counts are unknown after a reset until the bank is cleared with
+``HIST_CLEAR``.
 
 Trace
 ~~~~~
@@ -166,9 +168,6 @@ code  state       meaning
 2     triggered   recording the post-trigger records
 3     stopped     recording ended; records may be read
 ===== =========== ===========================================================
-
-Histogram counts are unknown after a reset until the bank is cleared with
-``HIST_CLEAR``.
 
 Writing ``TRACE_CMD`` with the arm bit clears the write pointer, the wrapped
 flag, the sample count and the causes, and enters the armed state. In the armed
