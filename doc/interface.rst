@@ -264,7 +264,9 @@ non-zero after a sample. At the end of a period (a tick):
   changes and no request is sent.
 - Otherwise, with the error ``e = LOOP_TARGET - worst`` (1/16 position), the
   integral becomes ``I = sat16(I + KI * e)``, and the requested code is
-  ``clamp((16 * LOOP_VBASE + KP * e + I) >>> 4, LOOP_VMIN, LOOP_VMAX)``.
+  ``clamp((16 * LOOP_VBASE + KP * e + I) >>> 4, LOOP_VMIN, LOOP_VMAX)``;
+  a value below ``LOOP_VMIN`` gives ``LOOP_VMIN``, otherwise one above
+  ``LOOP_VMAX`` gives ``LOOP_VMAX``.
   ``sat16`` saturates to a signed 16-bit value. The request word is sent to the
   PMC and stays outstanding until the PMC has taken it and the block has seen
   the acknowledgement.
@@ -325,7 +327,8 @@ The ring carries one request at a time: the controller sends the next request
 only after the response to the last one has passed. A request for this node
 that arrives while it still has an access in progress is dropped without a
 response. A response leaves as soon as the access is done and the node is not
-forwarding a packet; a packet arriving meanwhile is forwarded first.
+forwarding a packet; a packet arriving before it starts is forwarded first, and
+bytes arriving while the node sends its own response are dropped.
 
 Registers
 ---------
@@ -341,7 +344,7 @@ address  name            acc  reset      fields
 0x0001   STATUS          r    0          [0] recalibration active, [1] request outstanding,
                                          [2] voltage code received, [15:8] voltage code ``V``,
                                          [17:16] current band
-0x0002   CAL_STATUS      r    0          [7:0] cycles of the last complete pass (saturates at 255)
+0x0002   CAL_STATUS      r    0          [7:0] cycles of the last complete pass
 0x0010   THR_UP1         rw   0x200      [9:0] signed, rise to level 1 below this slack
 0x0011   THR_UP2         rw   0x200      [9:0] signed, rise to level 2
 0x0012   THR_UP3         rw   0x200      [9:0] signed, rise to level 3
@@ -385,7 +388,8 @@ address  name            acc  reset      fields
 ======== =============== ==== ========== =====================================================
 
 Register writes take effect at the mclk edge of the write and act on every
-sample registered after it. Reads return the value before that edge.
+sample registered after it. Reads return the value before that edge. Reads of
+the write-only registers return 0 with status 0.
 
 Conflicts
 ---------

@@ -39,6 +39,8 @@ module bourne_avs #(
   logic                mclk_rst;
   logic                pmc_rst;
   logic                ring_rst;
+  logic                pmc_rst_seen;
+  logic                ring_rst_seen;
   logic                pmc_reset_mclk;
   logic                ring_reset_mclk;
   logic                mclk_reset_pmc;
@@ -176,6 +178,8 @@ module bourne_avs #(
     .mclk_rst        (mclk_rst),
     .pmc_rst         (pmc_rst),
     .ring_rst        (ring_rst),
+    .pmc_rst_seen    (pmc_rst_seen),
+    .ring_rst_seen   (ring_rst_seen),
     .pmc_reset_mclk  (pmc_reset_mclk),
     .ring_reset_mclk (ring_reset_mclk),
     .mclk_reset_pmc  (mclk_reset_pmc),
@@ -406,7 +410,7 @@ module bourne_avs #(
   pmc_if u_pmc (
     .pmc_clk        (pmc_clk),
     .rst            (pmc_rst),
-    .pmc_rst_n      (pmc_rst_n),
+    .rst_seen       (pmc_rst_seen),
     .mclk_reset     (mclk_reset_pmc),
     .pmc_req_valid  (pmc_req_valid),
     .pmc_req_data   (pmc_req_data),
@@ -426,7 +430,7 @@ module bourne_avs #(
   ring_if u_ring (
     .ring_clk        (ring_clk),
     .rst             (ring_rst),
-    .ring_rst_n      (ring_rst_n),
+    .rst_seen        (ring_rst_seen),
     .mclk_reset      (mclk_reset_ring),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),

@@ -14,6 +14,8 @@ module clock_hub
   output logic       mclk_rst,
   output logic       pmc_rst,
   output logic       ring_rst,
+  output logic       pmc_rst_seen,
+  output logic       ring_rst_seen,
   output logic       pmc_reset_mclk,
   output logic       ring_reset_mclk,
   output logic       mclk_reset_pmc,
@@ -112,6 +114,10 @@ module clock_hub
   assign mclk_rst = scan_mode ? mclk_rst_sync : mclk_delay_q[MCLK_DELAY-1];
   assign pmc_rst  = scan_mode ? pmc_rst_sync : pmc_delay_q[PMC_DELAY-1];
   assign ring_rst = scan_mode ? ring_rst_sync : ring_delay_q[RING_DELAY-1];
+
+  // own ports close at the synchronized reset, ahead of the delayed one
+  assign pmc_rst_seen  = pmc_rst_sync;
+  assign ring_rst_seen = ring_rst_sync;
 
   // far-side copies
   reset_sync u_pmc_reset_mclk (

@@ -1,7 +1,7 @@
 module pmc_if (
   input  logic        pmc_clk,
   input  logic        rst,
-  input  logic        pmc_rst_n,
+  input  logic        rst_seen,
   input  logic        mclk_reset,
 
   // ports
@@ -40,7 +40,7 @@ module pmc_if (
   );
 
   // the pin reset closes both ports at once, ahead of the synchronized reset
-  assign pmc_req_valid = req_valid_q & !mclk_reset & pmc_rst_n;
+  assign pmc_req_valid = req_valid_q & !mclk_reset & !rst_seen;
   assign req_taken     = pmc_req_valid & pmc_req_ready;
   assign req_load      = req_sync & !req_valid_q & !req_ack;
 
@@ -71,7 +71,7 @@ module pmc_if (
     .q   (code_ack_sync)
   );
 
-  assign pmc_volt_ready = !rst && !mclk_reset && !code_req && !code_ack_sync && !resend_q && pmc_rst_n;
+  assign pmc_volt_ready = !rst && !mclk_reset && !code_req && !code_ack_sync && !resend_q && !rst_seen;
   assign volt_take      = pmc_volt_valid & pmc_volt_ready;
 
   always_ff @(posedge pmc_clk) begin

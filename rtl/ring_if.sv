@@ -1,7 +1,7 @@
 module ring_if (
   input  logic        ring_clk,
   input  logic        rst,
-  input  logic        ring_rst_n,
+  input  logic        rst_seen,
   input  logic        mclk_reset,
 
   // ports
@@ -223,6 +223,6 @@ module ring_if (
     end
   end
 
-  assign ring_out_valid = out_valid_q & ring_rst_n;
+  assign ring_out_valid = out_valid_q & !rst_seen;
 
 endmodule
