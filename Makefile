@@ -27,10 +27,10 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 EXPORT := $(PNR_EXE) -exit flow/export.tcl
 
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/bourne_avs.v $(FUNC_SDC) flow/config.mk \
-  flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/clock_gates.tcl flow/scan_stitch.tcl
+  flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/export.tcl
+PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/clock_gates.tcl flow/scan_stitch.tcl flow/export.tcl
 
-.PHONY: synth floorplan globalplace place check-floorplan clean-flow
+.PHONY: synth floorplan globalplace place check-floorplan check-flow equiv clean-flow
 .PHONY: run-synth run-floorplan run-globalplace run-place
 
 synth:
@@ -66,7 +66,7 @@ run-globalplace:
 	EXPORT_DB=$(ORFS_RESULTS)/3_3_place_gp.odb EXPORT_DEF=$(FLOW_DIR)/globalplace.def EXPORT_NETLIST=$(FLOW_DIR)/globalplace.v $(EXPORT)
 
 place: globalplace
-	$(STAGE) $(STAMPS)/place -i $(ORFS_RESULTS)/3_3_place_gp.odb -i flow/config.mk \
+	$(STAGE) $(STAMPS)/place -i $(ORFS_RESULTS)/3_3_place_gp.odb -i flow/config.mk -i flow/export.tcl \
 	  -o $(ORFS_RESULTS)/3_place.odb -o $(FLOW_DIR)/placed.def -o $(FLOW_DIR)/placed.v -- \
 	  $(MAKE) --no-print-directory run-place
 
@@ -85,6 +85,23 @@ check-floorplan: place
 	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(FLOW_DIR)/check_floorplan.log; exit $$status
 	CHECK_DEF=$(FLOW_DIR)/placed.def CHECK_STAGE=placed $(CHECK) > $(FLOW_DIR)/check_placed.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(FLOW_DIR)/check_placed.log; exit $$status
+
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_LIBS := $(filter-out %FAKE.lib,$(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_*.lib*))) \
+  $(ASAP7_LIB)/fakeregfile_32x46.lib $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram7_256x32.lib
+CHECK_FLOW := LEF_FILES="$(CHECK_LEFS)" LIB_FILES="$(CHECK_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  CHECK_DEF=$(FLOW_DIR)/placed.def $(PNR_EXE) -exit scripts/check_flow.tcl
+
+check-flow: place
+	MODE_SDC=$(FUNC_SDC) CHECK_REPORT=$(FLOW_DIR)/check_func.rpt $(CHECK_FLOW) > $(FLOW_DIR)/check_func.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|check_flow|worst|tns)' $(FLOW_DIR)/check_func.log; exit $$status
+	MODE_SDC=$(SHIFT_SDC) CHECK_REPORT=$(FLOW_DIR)/check_shift.rpt $(CHECK_FLOW) > $(FLOW_DIR)/check_shift.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|check_flow|worst|tns)' $(FLOW_DIR)/check_shift.log; exit $$status
+
+equiv: place
+	EQUIV_DIR=$(FLOW_DIR)/equiv NETLIST=$(FLOW_DIR)/placed.v STAGES=$(SYNTH_DIR)/stages RTL_FILES="$(RTL_FILES)" \
+	  DROOP_WINDOW=$(DROOP_WINDOW) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 THREADS=$(THREADS) \
+	  $(EQUIV_SCRIPT) > $(FLOW_DIR)/equiv.log 2>&1; status=$$?; tail -5 $(FLOW_DIR)/equiv.log; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/orfs $(FLOW_DIR)/synth $(STAMPS) $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v

@@ -100,7 +100,19 @@ set_max_delay -ignore_clock_latency $mclk_period -from [get_clocks mclk] -to [ge
 set_false_path -hold -from [get_clocks mclk] -to [get_clocks ring_clk]
 
 # scan ports
-# scan_in carries data only while scan_en is high, and this mode holds scan_en low
-set_false_path -from [get_ports {scan_in[*]}]
-# scan_out carries data only while scan_en is high, and this mode holds scan_en low
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan data only moves while scan_en is high, but the chain ends keep a budget in this mode too, so
+# the first and last flop of each chain stay timed against their own clock.
+set scan_mclk_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set scan_mclk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$mclk_outside -max [expr {0.4 * $mclk_period}] $scan_mclk_inputs
+set_input_delay {*}$mclk_outside -min 0 $scan_mclk_inputs
+set_output_delay {*}$mclk_outside -max [expr {0.4 * $mclk_period}] $scan_mclk_outputs
+set_output_delay {*}$mclk_outside -min 0 $scan_mclk_outputs
+set_input_delay {*}$pmc_outside -max [expr {0.4 * $pmc_period}] [get_ports {scan_in[16]}]
+set_input_delay {*}$pmc_outside -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$pmc_outside -max [expr {0.4 * $pmc_period}] [get_ports {scan_out[16]}]
+set_output_delay {*}$pmc_outside -min 0 [get_ports {scan_out[16]}]
+set_input_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports {scan_in[17]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[17]}]
+set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports {scan_out[17]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[17]}]
