@@ -296,6 +296,7 @@ module bourne_avs #(
     ) u_droop (
       .clk          (clk_droop),
       .rst          (mclk_rst),
+      .scan_en      (scan_en),
       .sample_valid (slack_valid[8*c +: 8]),
       .sample       (slack[80*c +: 80]),
       .depth        (droop_depth),

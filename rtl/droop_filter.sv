@@ -3,6 +3,7 @@ module droop_filter #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [7:0]  sample_valid,
   input  logic [79:0] sample,
   input  logic [7:0]  depth,
@@ -40,14 +41,24 @@ module droop_filter #(
     assign sum_next[m] = sum[m] + SUM_WIDTH'(value) - (full[m] ? SUM_WIDTH'(oldest) : '0);
   end
 
-  // one enable per entry
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 8; m++) begin
-      for (int e = 0; e < WINDOW; e++) begin
-        if (sample_valid[m] && write_pointer[m] == POINTER_WIDTH'(e)) begin
-          window[m][e] <= sample[10*m +: 10];
-        end
+  // one clock gate per entry, so an entry is clocked only when it is written
+  for (genvar m = 0; m < 8; m++) begin : g_window
+    for (genvar e = 0; e < WINDOW; e++) begin : g_entry
+      logic       entry_clk;
+      logic [9:0] entry_q;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (sample_valid[m] && write_pointer[m] == POINTER_WIDTH'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_q <= sample[10*m +: 10];
       end
+
+      assign window[m][e] = entry_q;
     end
   end
 
