@@ -95,8 +95,7 @@
  "flow": {
   "config": "flow/config.mk",
   "sdc": [
-   "constraints/bourne_avs_func.sdc",
-   "constraints/bourne_avs_shift.sdc"
+   "constraints/bourne_avs_func.sdc"
   ]
  },
  "goal": {
