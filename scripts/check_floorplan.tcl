@@ -335,16 +335,20 @@ if {$stage eq "placed"} {
     }
     set name [plain [$inst getName]]
     lassign [box_of $inst] x0 y0 x1 y1
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
-      fail "clock gate $name is not fixed"
-    }
+    set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}]
     if {[regexp {u_hub.*u_gate_} $name]} {
       incr regional
+      if {!$fixed} {
+        fail "regional gate $name is not fixed"
+      }
       if {abs(($x0 + $x1) / 2 - $centre_x) > 5.0 || abs(($y0 + $y1) / 2 - $centre_y) > 5.0} {
         fail "regional gate $name is not at the hub"
       }
     } elseif {[regexp {g_core\[(\d)\].*u_capture_gate} $name -> core_index]} {
       incr capture
+      if {!$fixed} {
+        fail "capture gate $name is not fixed"
+      }
       lassign $valid_x($core_index) valid_start valid_end
       set edge_distance [expr {$core_index < 4 ? $core_y1 - $y1 : $y0 - $core_y0}]
       if {$x1 < $valid_start - 2.0 || $x0 > $valid_end + 2.0 || $edge_distance > 5.0} {
@@ -423,10 +427,13 @@ if {$stage eq "placed"} {
   }
 
   set scan_flops 0
+  set clock_gates 0
   foreach inst $cells {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       incr scan_flops
       set unchained($inst) 1
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      incr clock_gates
     }
   }
   set chain_lengths {}
@@ -520,7 +527,7 @@ if {$stage eq "placed"} {
     }
     set widest [expr {max($widest, $fanout)}]
   }
-  set expected_se [expr {$scan_flops + 14}]
+  set expected_se [expr {$scan_flops + $clock_gates}]
   if {$se_pins != $expected_se} {
     fail "scan_en reaches $se_pins SE pins, expected $expected_se (every scan flop and clock gate)"
   } elseif {$widest > 64} {
