@@ -9,3 +9,6 @@ tool-versions:
 	@$(PNR_EXE) -version | tail -1
 	@eqcheck --version | head -1
 	@poppy --version | head -1
+
+# leave the default goal to the Makefile
+.DEFAULT_GOAL :=
