@@ -2,7 +2,7 @@ include tools/tools.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
-DROOP_WINDOW ?= 16
+DROOP_WINDOW ?= $(shell sed -n 's/.*parameter int DROOP_WINDOW = \([0-9]*\).*/\1/p' rtl/bourne_avs.sv)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 FLOW_DIR := $(CURDIR)/build/flow
