@@ -3,7 +3,7 @@ package avs_model_pkg;
 
   localparam int MONITORS = 64;
   localparam int CORES = 8;
-  localparam int WINDOW = 16;
+  localparam int WINDOW = 8;
   localparam int HISTORY = 4096;
   localparam longint COUNT_LIMIT = (64'd1 << 46) - 1;
 
@@ -309,6 +309,7 @@ package avs_model_pkg;
 
     // histogram
     longint counts[CORES][32];
+    bit counts_known[CORES];
 
     // trace
     int trace_state;
@@ -344,6 +345,15 @@ package avs_model_pkg;
     longint matched_codes;
     int max_pass;
 
+    // what was compared
+    longint level_checks;
+    longint level_changes;
+    int reads_checked;
+    int records_checked;
+    int bins_checked;
+    int thresholds_checked;
+    int requests_matched;
+
     // stimulus guard
     longint last_valid_edge;
 
@@ -360,6 +370,13 @@ package avs_model_pkg;
       workload_codes = 0;
       matched_codes = 0;
       max_pass = 0;
+      level_checks = 0;
+      level_changes = 0;
+      reads_checked = 0;
+      records_checked = 0;
+      bins_checked = 0;
+      thresholds_checked = 0;
+      requests_matched = 0;
       last_valid_edge = -1000;
       count_offset = -1;
       loop_lost = 0;
@@ -374,6 +391,7 @@ package avs_model_pkg;
         sram_known[w] = 0;
       end
       for (int c = 0; c < CORES; c++) begin
+        counts_known[c] = 0;
         for (int b = 0; b < 32; b++) begin
           counts[c][b] = 0;
         end
@@ -449,6 +467,9 @@ package avs_model_pkg;
         head[m] = 0;
         sum[m] = 0;
         taint[m] = 0;
+      end
+      for (int c = 0; c < CORES; c++) begin
+        counts_known[c] = 0;
       end
       trace_state = 0;
       trace_pointer = 0;
@@ -757,7 +778,7 @@ package avs_model_pkg;
             cand.integral = sat16(cand.integral + ((loop_gain >> 4) & 'hf) * error_term);
             code = (16 * loop_vbase + (loop_gain & 'hf) * error_term + cand.integral) >>> 4;
             if (code < loop_vmin) code = loop_vmin;
-            if (code > loop_vmax) code = loop_vmax;
+            else if (code > loop_vmax) code = loop_vmax;
             word = (code & 'hff) | (cal_band << 8) | (int'(cand.droop) << 10) | (int'(cand.throttled) << 11) |
                    (cand.seq_number << 12);
             if (cand.sent) begin
@@ -822,6 +843,7 @@ package avs_model_pkg;
         loop_lost = 1;
         error($sformatf("loop: request word 0x%04h at edge %0d fits no model state (%s)", value.data, value.t_lo, closest));
       end
+      if (keep.size() > 0) requests_matched++;
       candidates = keep;
     endfunction
 
@@ -968,6 +990,7 @@ package avs_model_pkg;
           return;
         end
         expected = addr[0] ? int'(counts[bank][bin] >> 32) : int'(counts[bank][bin] & 'hffffffff);
+        data_known = counts_known[bank];
       end else if (addr >= A_TRACE_RECORD && addr < A_TRACE_RECORD + 1024) begin
         int index;
         index = (addr - A_TRACE_RECORD) >> 1;
@@ -979,24 +1002,19 @@ package avs_model_pkg;
         if (addr[0]) begin
           logic [63:0] record;
           record = records[index];
-          if (data_known && value.status == ST_OK) begin
-            int field;
-            int offset;
-            field = int'(value.data[31:9]);
-            offset = (field - int'(record[63:41])) & 'h7fffff;
-            if (count_offset < 0 && (offset == 0 || offset == 1)) count_offset = offset;
-            record[63:41] = record[63:41] + count_offset[22:0];
-          end
           expected = int'(record[63:32]);
         end else begin
           expected = int'(records[index][31:0]);
         end
+      end else if (addr == A_HIST_CLEAR || addr == A_TRACE_CMD) begin
+        expected = 0;
       end else if (addr >= A_THRESHOLD && addr < A_THRESHOLD + 128) begin
         match = 0;
         foreach (thr_set[addr - A_THRESHOLD][i]) begin
           if (thr_set[addr - A_THRESHOLD][i] == value.data) match = 1;
           if (thr_set[addr - A_THRESHOLD][i] < 0) match = 1;
         end
+        thresholds_checked++;
         if (value.status != ST_OK || !match) begin
           error($sformatf("read THRESHOLD monitor %0d phase %0d: status %0d data 0x%0h, model %p",
                           (addr - A_THRESHOLD) >> 1, addr & 1, value.status, value.data, thr_set[addr - A_THRESHOLD]));
@@ -1006,6 +1024,9 @@ package avs_model_pkg;
         expect_status(value, ST_BAD_ADDRESS, $sformatf("read of address 0x%04h", addr));
         return;
       end
+      reads_checked++;
+      if (addr >= A_HIST_BIN && addr < A_HIST_BIN + 512 && expected != 0 && data_known) bins_checked++;
+      if (addr >= A_TRACE_RECORD && addr < A_TRACE_RECORD + 1024 && data_known) records_checked++;
       if (value.status != ST_OK) begin
         error($sformatf("read 0x%04h: status %0d, model 0", addr, value.status));
       end else if (data_known && value.data[31:0] != 32'(expected)) begin
@@ -1014,6 +1035,7 @@ package avs_model_pkg;
     endfunction
 
     function void expect_status(event_t value, int status, string what);
+      reads_checked++;
       if (value.status != status) begin
         error($sformatf("%s: status %0d, model %0d", what, value.status, status));
       end
@@ -1074,6 +1096,7 @@ package avs_model_pkg;
         for (int c = 0; c < CORES; c++) begin
           if (value.data[c]) begin
             for (int b = 0; b < 32; b++) counts[c][b] = 0;
+            counts_known[c] = 1;
           end
         end
       end else if (addr == A_TRACE_CMD) begin
@@ -1396,9 +1419,11 @@ package avs_model_pkg;
           end
           level_states[c] = kept;
           levels[c] = kept[0] >> 8;
+          level_checks++;
         end
         if (levels[c] != previous[c]) begin
           changed = 1;
+          level_changes++;
           if (core_valid[c]) measure_latency(k, c, levels[c]);
         end
         if (levels[c] != 0) throttled_any = 1;

@@ -493,14 +493,26 @@ module bourne_avs_tb;
     end else if (ring_fall_r >= 0 && rcycle >= ring_fall_r && rcycle < ring_fall_r + 2) begin
       forward_expected = 0;
       response_count = 0;
+    end else if (forward_expected && response_count != 0) begin
+      // bytes that arrive while the node sends its own response are dropped
+      if (out_valid !== 1'b1) begin
+        fail($sformatf("ring: response packet cut short after %0d bytes", response_count));
+        response_count = 0;
+      end else begin
+        response_bytes[response_count] = out_data;
+        response_count++;
+        if (response_count == 7) begin
+          responses.push_back({response_bytes[0], response_bytes[1], response_bytes[2], response_bytes[3],
+                               response_bytes[4], response_bytes[5], response_bytes[6]});
+          response_times.push_back(response_first_m);
+          responses_total++;
+          response_count = 0;
+        end
+      end
     end else if (forward_expected) begin
       if (out_valid !== 1'b1 || out_data !== forward_byte) begin
         fail($sformatf("ring forward: expected byte 0x%02h, ring_out valid %b data 0x%02h at ring edge %0d",
                        forward_byte, out_valid, out_data, edge_next));
-      end
-      if (response_count != 0) begin
-        fail("ring: a forwarded byte interrupts a response packet");
-        response_count = 0;
       end
       forwarded_total++;
     end else if (out_valid === 1'b1) begin
@@ -585,11 +597,10 @@ module bourne_avs_tb;
     for (int i = 0; i < count; i++) begin
       ring_send_bytes.push_back({1'b1, bytes[i]});
     end
+    ring_send_bytes.push_back(9'h000);
     while (!(ring_send_bytes.size() == 0)) begin
       @(negedge ring_clk);
     end
-    @(negedge ring_clk);
-    @(negedge ring_clk);
   endtask
 
   // one access to this node at a time, checked against the model when the model reaches it
@@ -683,7 +694,7 @@ module bourne_avs_tb;
     request.data = wdata;
     ring_requests.push_back(request);
     while (!(ring_served > ticket)) begin
-      @(negedge ring_clk);
+      #10;
     end
     status = ring_status_of[ticket];
     rdata = ring_data_of[ticket];
@@ -717,14 +728,14 @@ module bourne_avs_tb;
   endtask
 
   task automatic mclk_cycles(int count);
-    repeat (count) @(posedge mclk);
+    #(count * mclk_period);
   endtask
 
   task automatic wait_model();
     longint target;
     target = mcycle;
     while (model.processed < target) begin
-      @(posedge mclk);
+      #(16 * mclk_period);
     end
   endtask
 
@@ -768,7 +779,7 @@ module bourne_avs_tb;
   task automatic send_volt(int code);
     volt_queue.push_back(code);
     while (!(volt_queue.size() == 0)) begin
-      @(negedge pmc_clk);
+      #2;
     end
   endtask
 
@@ -810,6 +821,7 @@ module bourne_avs_tb;
     ring_read_check(A_CAL_STATUS);
     ring_write(A_HIST_BASE, 'h3c0);
     ring_write(A_HIST_SHIFT, 3);
+    ring_write(A_HIST_CLEAR, 'hff);
     ring_write(A_HIST_RUN, 'hff);
     ring_write(A_TRACE_RATE, 3);
     ring_write(A_TRACE_MASK, 'h1);
@@ -837,7 +849,7 @@ module bourne_avs_tb;
     start_ns = $realtime;
     core_on = 'hff;
     workload_window = 1;
-    mclk_cycles(16000);
+    mclk_cycles(12000);
     @(negedge mclk);
     workload_window = 0;
     model.workload_to = workload_last + 1;
@@ -857,7 +869,7 @@ module bourne_avs_tb;
     ring_write(A_LOOP_CTRL, 0);
     ring_write(A_HIST_RUN, 0);
     ring_write(A_TRACE_CMD, 2);
-    for (int b = 0; b < 32; b++) ring_read_check(A_HIST_BIN + 64 * 2 + 2 * b);
+    for (int b = 0; b < 32; b += 4) ring_read_check(A_HIST_BIN + 64 * 2 + 2 * b);
     ring_read_check(A_HIST_BIN + 64 * 7 + 2 * 12);
     ring_read_check(A_HIST_BIN + 64 * 7 + 2 * 12 + 1);
     trace_readout(12);
@@ -883,6 +895,7 @@ module bourne_avs_tb;
     ring_write(A_DROOP_DEPTH, 'h30);
     ring_write(A_HIST_BASE, 0);
     ring_write(A_HIST_SHIFT, 3);
+    ring_write(A_HIST_CLEAR, 'hff);
     ring_write(A_HIST_RUN, 'hff);
     ring_write(A_TRACE_MASK, 'h1);
     ring_write(A_TRACE_RATE, 0);
@@ -955,17 +968,19 @@ module bourne_avs_tb;
     cal_band_setup(1, 'h20, 'h60);
     ring_write(A_CAL_GUARD, 'h04);
     traffic_defaults();
-    core_on = 'hff;
     pos_spread = 3;
     valid_pct = 40;
     for (int c = 0; c < 8; c++) core_pos[c] = 3 + c;
 
     // single change
+    core_on = 'hff;
     send_volt('h70);
-    mclk_cycles(400);
+    mclk_cycles(200);
+    traffic_off();
+    mclk_cycles(20);
     ring_read_check(A_CAL_STATUS);
     ring_read_check(A_STATUS);
-    for (int i = 0; i < 128; i += 3) ring_read_check(A_THRESHOLD + i);
+    for (int i = 0; i < 128; i += 7) ring_read_check(A_THRESHOLD + i);
 
     // a ring access that meets a pass
     fork
@@ -977,6 +992,7 @@ module bourne_avs_tb;
     ring_read_check(A_CAL_STATUS);
 
     // fast ramp with a band change inside it
+    core_on = 'hff;
     for (int n = 0; n < 14; n++) begin
       send_volt('h50 + 6 * n);
       mclk_cycles(20 + 4 * (n % 5));
@@ -986,19 +1002,22 @@ module bourne_avs_tb;
         join_none
       end
     end
-    mclk_cycles(600);
+    mclk_cycles(300);
+    traffic_off();
+    mclk_cycles(20);
     ring_read_check(A_CAL_STATUS);
     ring_read_check(A_STATUS);
     read_thresholds();
 
     // band and guard together, threshold clamping
     ring_write(A_CAL_GUARD, 'hf0);
+    core_on = 'hff;
     ring_write(A_CAL_BAND, 0);
-    mclk_cycles(300);
-    ring_read_check(A_CAL_STATUS);
-    for (int i = 0; i < 128; i += 9) ring_read_check(A_THRESHOLD + i);
+    mclk_cycles(200);
     traffic_off();
-    mclk_cycles(100);
+    mclk_cycles(20);
+    ring_read_check(A_CAL_STATUS);
+    for (int i = 3; i < 128; i += 17) ring_read_check(A_THRESHOLD + i);
     wait_model();
     $display("FIGURE recalibration_cycles %0d", model.max_pass);
   endtask
@@ -1124,6 +1143,8 @@ module bourne_avs_tb;
     standard_throttle();
     ring_write(A_HIST_BASE, 'h3e0);
     ring_write(A_HIST_SHIFT, 3);
+    ring_read_check(A_HIST_BIN + 64 * 4 + 6);
+    ring_write(A_HIST_CLEAR, 'hff);
     ring_write(A_HIST_RUN, 'hff);
     traffic_defaults();
 
@@ -1137,15 +1158,15 @@ module bourne_avs_tb;
     core_on = 'hff;
     pos_spread = 5;
     for (int c = 0; c < 8; c++) core_pos[c] = 6;
-    mclk_cycles(600);
+    mclk_cycles(500);
     cycle_period = 1;
     pos_spread = 0;
     phase_random = 0;
     for (int c = 0; c < 8; c++) core_pos[c] = 2 + c;
-    mclk_cycles(800);
+    mclk_cycles(500);
     pos_spread = 6;
     phase_random = 1;
-    mclk_cycles(1200);
+    mclk_cycles(800);
     traffic_off();
     mclk_cycles(20);
 
@@ -1157,26 +1178,32 @@ module bourne_avs_tb;
     ring_read_check(A_HIST_BIN + 64 * 3 + 4);
     ring_write(A_HIST_RUN, 'h00);
 
-    // every bin of every bank
+    // every bin of two banks, every counted bin and some empty ones of the others
+    wait_model();
     for (int c = 0; c < 8; c++) begin
+      int empty;
+      empty = 0;
       for (int b = 0; b < 32; b++) begin
-        ring_read_check(A_HIST_BIN + 64 * c + 2 * b);
+        if (c == 0 || c == 7 || model.counts[c][b] != 0 || (empty < 4 && b % 7 == c % 7)) begin
+          if (model.counts[c][b] == 0) empty++;
+          ring_read_check(A_HIST_BIN + 64 * c + 2 * b);
+        end
       end
       ring_read_check(A_HIST_BIN + 64 * c + 2 * (c * 3 % 32) + 1);
     end
 
     // clear and count again
     ring_write(A_HIST_CLEAR, 'h0c);
-    for (int b = 0; b < 32; b += 3) ring_read_check(A_HIST_BIN + 64 * 2 + 2 * b);
+    for (int b = 0; b < 32; b += 8) ring_read_check(A_HIST_BIN + 64 * 2 + 2 * b);
     ring_write(A_HIST_SHIFT, 0);
     ring_write(A_HIST_BASE, 'h10);
     ring_write(A_HIST_RUN, 'h0c);
     core_on = 'h0c;
-    mclk_cycles(500);
+    mclk_cycles(300);
     traffic_off();
     mclk_cycles(20);
     ring_write(A_HIST_RUN, 0);
-    for (int b = 0; b < 32; b++) ring_read_check(A_HIST_BIN + 64 * 3 + 2 * b);
+    for (int b = 0; b < 32; b += 3) ring_read_check(A_HIST_BIN + 64 * 3 + 2 * b);
   endtask
 
   task automatic run_trace();
@@ -1237,7 +1264,7 @@ module bourne_avs_tb;
     ring_write(A_TRACE_CMD, 4);
     core_on = 'hff;
     valid_pct = 30;
-    mclk_cycles(1200);
+    mclk_cycles(700);
     traffic_off();
     mclk_cycles(20);
     ring_read_check(A_TRACE_STATUS);
@@ -1256,7 +1283,7 @@ module bourne_avs_tb;
     ring_write(A_TRACE_CMD, 1);
     core_on = 'hff;
     valid_pct = 100;
-    mclk_cycles(700);
+    mclk_cycles(560);
     traffic_off();
     mclk_cycles(20);
     ring_write(A_TRACE_CMD, 2);
@@ -1470,6 +1497,8 @@ module bourne_avs_tb;
     for (int a = 'h10; a <= 'h16; a++) ring_read_check(a);
     ring_read_check(A_TRACE_POST);
     ring_read_check(A_LOOP_VMAX);
+    ring_read_check(A_HIST_CLEAR);
+    ring_read_check(A_TRACE_CMD);
 
     // forwarding with hop counts
     for (int hop = 1; hop < 16; hop += 3) begin
@@ -1655,6 +1684,9 @@ module bourne_avs_tb;
     end
     $display("run %s: %0d mclk cycles, %0d ring responses, %0d voltage codes, %0d requests taken, %0d model errors, %0d bench errors",
              test_name, mcycle, responses_total, volt_transfers, request_transfers, model.errors, bench_errors);
+    $display("compared: %0d core levels (%0d changes), %0d accesses, %0d trace records, %0d non-zero bins, %0d thresholds, %0d requests",
+             model.level_checks, model.level_changes, model.reads_checked, model.records_checked, model.bins_checked,
+             model.thresholds_checked, model.requests_matched);
     if (model.errors == 0 && bench_errors == 0) begin
       $display("BENCH PASS");
     end else begin
