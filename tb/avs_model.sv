@@ -623,7 +623,7 @@ package avs_model_pkg;
           end
           thr_new[2 * m + e] = value;
           known = 0;
-          foreach (thr_set[2 * m + e][i]) begin
+          for (int i = 0; i < thr_set[2 * m + e].size(); i++) begin
             if (thr_set[2 * m + e][i] == value) known = 1;
           end
           if (!known) thr_set[2 * m + e].push_back(value);
@@ -1010,7 +1010,7 @@ package avs_model_pkg;
         expected = 0;
       end else if (addr >= A_THRESHOLD && addr < A_THRESHOLD + 128) begin
         match = 0;
-        foreach (thr_set[addr - A_THRESHOLD][i]) begin
+        for (int i = 0; i < thr_set[addr - A_THRESHOLD].size(); i++) begin
           if (thr_set[addr - A_THRESHOLD][i] == value.data) match = 1;
           if (thr_set[addr - A_THRESHOLD][i] < 0) match = 1;
         end
@@ -1266,7 +1266,7 @@ package avs_model_pkg;
           last_valid_edge = now;
           pos[m] = position(sample.code[12 * m +: 12]);
           e = sample.phase[m];
-          foreach (thr_set[2 * m + e][i]) begin
+          for (int i = 0; i < thr_set[2 * m + e].size(); i++) begin
             if (thr_set[2 * m + e][i] < 0) begin
               error($sformatf("bench: valid code on monitor %0d whose threshold is unknown (stimulus fault)", m));
               slack_values[m].push_back(16 * pos[m]);
@@ -1302,7 +1302,7 @@ package avs_model_pkg;
             int m;
             m = 8 * c + i;
             if (sample.valid[m]) begin
-              foreach (slack_values[m][j]) begin
+              for (int j = 0; j < slack_values[m].size(); j++) begin
                 int v;
                 bit possible;
                 bit present;
@@ -1314,14 +1314,14 @@ package avs_model_pkg;
                   other = 8 * c + n;
                   if (other != m && sample.valid[other]) begin
                     best = slack_values[other][0];
-                    foreach (slack_values[other][q]) begin
+                    for (int q = 0; q < slack_values[other].size(); q++) begin
                       if (slack_values[other][q] > best) best = slack_values[other][q];
                     end
                     if (best < v) possible = 0;
                   end
                 end
                 present = 0;
-                foreach (core_options[c][q]) begin
+                for (int q = 0; q < core_options[c].size(); q++) begin
                   if (core_options[c][q] == v) present = 1;
                 end
                 if (possible && !present) core_options[c].push_back(v);
@@ -1383,8 +1383,8 @@ package avs_model_pkg;
         core_bad[c] = 0;
         previous[c] = levels[c];
         if (core_valid[c]) begin
-          foreach (level_states[c][i]) begin
-            foreach (core_options[c][j]) begin
+          for (int i = 0; i < level_states[c].size(); i++) begin
+            for (int j = 0; j < core_options[c].size(); j++) begin
               for (int r = 0; r < 2; r++) begin
                 int next_state;
                 bit present;
@@ -1404,13 +1404,13 @@ package avs_model_pkg;
         if ($isunknown(seen[2 * c +: 2])) dut_level = -1;
         begin
           int kept[$];
-          foreach (level_states[c][i]) begin
+          for (int i = 0; i < level_states[c].size(); i++) begin
             if ((level_states[c][i] >> 8) == dut_level) kept.push_back(level_states[c][i]);
           end
           if (kept.size() == 0) begin
             string levels_text;
             levels_text = "";
-            foreach (level_states[c][i]) levels_text = {levels_text, $sformatf(" %0d/%0d", level_states[c][i] >> 8,
+            for (int i = 0; i < level_states[c].size(); i++) levels_text = {levels_text, $sformatf(" %0d/%0d", level_states[c][i] >> 8,
                                                                                level_states[c][i] & 'hff)};
             error($sformatf("thr_level core %0d at edge %0d: dut %0d, model level/dwell%s (sample %s slack %0d, recal %0d)",
                             c, now, dut_level, levels_text, core_valid[c] ? "yes" : "no", core_slack[c], recal));

@@ -68,7 +68,7 @@ module bourne_avs_tb;
   function void fail(string text);
     bench_errors++;
     if (bench_errors <= 30) begin
-      $display("ERROR [%s] %0t ns: %s", test_name, $realtime, text);
+      $display("ERROR [%s] %0.1f ns: %s", test_name, $realtime, text);
     end
   endfunction
 
@@ -102,6 +102,27 @@ module bourne_avs_tb;
       ring_clk = ~ring_clk;
     end
   end
+
+  // stimulus knobs
+  bit [7:0] core_on;
+  bit [63:0] monitor_on;
+  int valid_pct;
+  int cycle_period;
+  int core_pos[8];
+  int pos_spread;
+  int bubble_pct;
+  int disorder_pct;
+  bit phase_random;
+  bit phase_value;
+  bit walk;
+  int droop_pct;
+  int droop_left[8];
+  longint blank_from;
+  longint blank_to;
+  sample_t script[$];
+  bit workload_window;
+  longint workload_first;
+  longint workload_last;
 
   // reset bookkeeping, in edges of each clock
   longint mclk_fall_m;
@@ -172,27 +193,6 @@ module bourne_avs_tb;
     ring_rst_n = 1;
     ring_rise_r = rcycle;
   endtask
-
-  // stimulus knobs
-  bit [7:0] core_on;
-  bit [63:0] monitor_on;
-  int valid_pct;
-  int cycle_period;
-  int core_pos[8];
-  int pos_spread;
-  int bubble_pct;
-  int disorder_pct;
-  bit phase_random;
-  bit phase_value;
-  bit walk;
-  int droop_pct;
-  int droop_left[8];
-  longint blank_from;
-  longint blank_to;
-  sample_t script[$];
-  bit workload_window;
-  longint workload_first;
-  longint workload_last;
 
   function automatic logic [11:0] make_code(int pos, bit bubble, bit disorder);
     logic [11:0] code;
@@ -989,6 +989,7 @@ module bourne_avs_tb;
     #64;
     volt_queue.push_back('h78);
     mclk_cycles(400);
+    $display("note: CAL_SRAM read sent to meet a pass answered status %0d", status);
     ring_read_check(A_CAL_STATUS);
 
     // fast ramp with a band change inside it
@@ -1374,8 +1375,6 @@ module bourne_avs_tb;
     join_none
     #95;
     assert_mclk_reset();
-    #10;
-    volt_queue.push_back('h72);
     mclk_cycles(60);
     ring_read(A_ID, data, status);
     #150;
@@ -1393,12 +1392,14 @@ module bourne_avs_tb;
     ring_read_check(A_STATUS);
     ring_read_check(A_CAL_STATUS);
     ring_read_check(A_THR_UP1);
+    for (int i = 0; i < 128; i += 5) ring_read_check(A_THRESHOLD + i);
     standard_throttle();
     reset_traffic();
     mclk_cycles(300);
     traffic_off();
-    mclk_cycles(50);
-    for (int i = 0; i < 128; i += 5) ring_read_check(A_THRESHOLD + i);
+    send_volt('h72);
+    mclk_cycles(200);
+    ring_read_check(A_STATUS);
     ring_read_check(A_LOOP_STATUS);
   endtask
 
