@@ -7,7 +7,7 @@ package avs_model_pkg;
   localparam int HISTORY = 4096;
   localparam longint COUNT_LIMIT = (64'd1 << 46) - 1;
 
-  // crossing bounds in mclk cycles; the specification leaves these latencies free
+  // crossing bounds in mclk cycles, which the interface leaves free
   localparam int VOLT_LATENCY = 16;
   localparam int ACK_LATENCY = 16;
   localparam int REQUEST_LATENCY = 24;
@@ -782,7 +782,7 @@ package avs_model_pkg;
             word = (code & 'hff) | (cal_band << 8) | (int'(cand.droop) << 10) | (int'(cand.throttled) << 11) |
                    (cand.seq_number << 12);
             if (cand.sent) begin
-              error($sformatf("loop: candidate sends a second request previous the first was seen (%s)", cand.describe()));
+              error($sformatf("loop: candidate sends a second request before the first was seen (%s)", cand.describe()));
             end
             cand.sent = 1;
             cand.sent_at = edge_index;
@@ -1048,7 +1048,7 @@ package avs_model_pkg;
       end
     endfunction
 
-    // an access passed to mclk previous an mclk reset may complete previous the reset acts
+    // an access passed to mclk before an mclk reset may complete before the reset acts
     function bit across_reset(event_t value);
       return reset_fall > 0 && value.t_hi >= reset_fall && value.t_lo <= reset_fall + 44;
     endfunction
@@ -1184,7 +1184,7 @@ package avs_model_pkg;
       events = keep;
     endfunction
 
-    // one sample edge: inputs captured at edge k act on thr_level at edge k + 4
+    // inputs captured at edge k act on thr_level at edge k + 4
     function void step(longint k);
       sample_t sample;
       longint now;

@@ -303,7 +303,7 @@ module bourne_avs_tb;
     droop_pct = 0;
   endtask
 
-  // mclk side: pins driven at the falling edge, thr_level taken at the falling edge
+  // pins driven and thr_level taken at the falling edge
   always @(posedge mclk) begin
     mcycle <= mcycle + 1;
   end
@@ -343,6 +343,8 @@ module bourne_avs_tb;
   int volt_transfers;
   int request_transfers;
   longint last_volt_m;
+  longint last_volt_p;
+  int closed_checks;
 
   always @(negedge pmc_clk) begin
     logic valid_now;
@@ -364,6 +366,7 @@ module bourne_avs_tb;
     // ports closed while the logic behind them is in reset
     closed_mclk = mclk_fall_p >= 0 && edge_next >= mclk_fall_p + 3 && mclk_logic_in_reset();
     closed_pmc = pmc_fall_p >= 0 && edge_next >= pmc_fall_p + 3 && (pmc_rise_p < pmc_fall_p || edge_next <= pmc_rise_p + 6);
+    if (pcycle >= 8 && (closed_mclk || closed_pmc)) closed_checks++;
     if (pcycle >= 8 && (closed_mclk || closed_pmc) && (valid_now !== 1'b0 || volt_ready_now !== 1'b0)) begin
       fail($sformatf("pmc port open during a reset: pmc_req_valid %b pmc_volt_ready %b at pmc edge %0d (%s reset)",
                      valid_now, volt_ready_now, edge_next, closed_mclk ? "mclk" : "pmc"));
@@ -426,6 +429,7 @@ module bourne_avs_tb;
         value.data = volt_queue[0];
         model.post(value);
         last_volt_m = mcycle;
+        last_volt_p = edge_next;
         volt_transfers++;
         void'(volt_queue.pop_front());
       end
@@ -485,6 +489,7 @@ module bourne_avs_tb;
     // output seen at the coming edge
     closed = ring_fall_r >= 0 && rcycle >= ring_fall_r + 2 && (ring_rise_r < ring_fall_r || rcycle < ring_rise_r + 4);
     if (closed) begin
+      if (rcycle >= 6) closed_checks++;
       if (rcycle >= 6 && out_valid !== 1'b0) begin
         fail($sformatf("ring_out_valid high at ring edge %0d while the ring logic is in reset", edge_next));
       end
@@ -918,7 +923,7 @@ module bourne_avs_tb;
     traffic_off();
     mclk_cycles(100);
 
-    // D5: level 2 with the release dwell one short, then idle and wake
+    // level 2 with the release dwell one short, then idle and wake
     cycle_period = 1;
     for (int n = 0; n < 3; n++) script.push_back(single_code(16, 4, 0));
     script.push_back(single_code(16, 9, 0));
@@ -1107,11 +1112,11 @@ module bourne_avs_tb;
     ring_write(A_LOOP_CTRL, 'h0701);
     traffic_defaults();
 
-    // window filling: an early drop is not a droop
+    // an early drop while the window fills is no droop
     for (int n = 0; n < 10; n++) script.push_back(single_code(11, 10, 0));
     script.push_back(single_code(11, 4, 0));
     for (int n = 0; n < 10; n++) script.push_back(single_code(11, 10, 0));
-    // depth boundary: exactly DEPTH below the mean is no droop
+    // exactly DEPTH below the mean is no droop
     script.push_back(single_code(11, 8, 0));
     for (int n = 0; n < 20; n++) script.push_back(single_code(11, 10, 0));
     mclk_cycles(100);
@@ -1367,7 +1372,7 @@ module bourne_avs_tb;
     reset_traffic();
     mclk_cycles(500);
 
-    // reset in mid-traffic with a ring access, a request and a voltage code in flight
+    // reset in mid-traffic with a ring access and a request in flight
     ready_mode = 1;
     mclk_cycles(200);
     fork
@@ -1377,7 +1382,13 @@ module bourne_avs_tb;
     assert_mclk_reset();
     mclk_cycles(60);
     ring_read(A_ID, data, status);
-    #150;
+
+    // a ring read timed to reach mclk as its logic leaves reset
+    #115;
+    fork
+      ring_read_check(A_ID);
+    join_none
+    #36;
     @(negedge mclk);
     ready_mode = 0;
     release_mclk_reset();
@@ -1417,7 +1428,15 @@ module bourne_avs_tb;
     @(negedge pmc_clk);
     ready_mode = 0;
     release_pmc_reset();
-    mclk_cycles(1500);
+    mclk_cycles(100);
+    if (volt_queue.size() != 0 || last_volt_p > pmc_rise_p + 10) begin
+      fail($sformatf("reset_pmc: the voltage code offered across the reset was taken at pmc edge %0d, the reset ended at %0d",
+                     last_volt_p, pmc_rise_p + 6));
+    end else begin
+      $display("note: voltage code offered across the pmc reset taken at pmc edge %0d, %0d edges after the input rose",
+               last_volt_p, last_volt_p - pmc_rise_p);
+    end
+    mclk_cycles(1400);
     traffic_off();
     mclk_cycles(300);
     ring_read_check(A_STATUS);
@@ -1603,6 +1622,7 @@ module bourne_avs_tb;
     request_active = 0;
     volt_transfers = 0;
     request_transfers = 0;
+    closed_checks = 0;
     responses_total = 0;
     forwarded_total = 0;
     response_count = 0;
@@ -1685,6 +1705,7 @@ module bourne_avs_tb;
     end
     $display("run %s: %0d mclk cycles, %0d ring responses, %0d voltage codes, %0d requests taken, %0d model errors, %0d bench errors",
              test_name, mcycle, responses_total, volt_transfers, request_transfers, model.errors, bench_errors);
+    $display("port checks during resets: %0d clock edges", closed_checks);
     $display("compared: %0d core levels (%0d changes), %0d accesses, %0d trace records, %0d non-zero bins, %0d thresholds, %0d requests",
              model.level_checks, model.level_changes, model.reads_checked, model.records_checked, model.bins_checked,
              model.thresholds_checked, model.requests_matched);
