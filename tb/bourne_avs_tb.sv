@@ -1002,6 +1002,11 @@ module bourne_avs_tb;
     for (int n = 0; n < 14; n++) begin
       send_volt('h50 + 6 * n);
       mclk_cycles(20 + 4 * (n % 5));
+      if (n == 2) begin
+        fork
+          ring_read_check(A_THRESHOLD + 41);
+        join_none
+      end
       if (n == 7) begin
         fork
           ring_write(A_CAL_BAND, 1);
@@ -1024,6 +1029,13 @@ module bourne_avs_tb;
     mclk_cycles(20);
     ring_read_check(A_CAL_STATUS);
     for (int i = 3; i < 128; i += 17) ring_read_check(A_THRESHOLD + i);
+
+    // a voltage at the low calibration point
+    ring_write(A_CAL_GUARD, 'h02);
+    send_volt('h3c);
+    mclk_cycles(150);
+    ring_read_check(A_STATUS);
+    for (int i = 5; i < 128; i += 19) ring_read_check(A_THRESHOLD + i);
     wait_model();
     $display("FIGURE recalibration_cycles %0d", model.max_pass);
   endtask
@@ -1341,6 +1353,20 @@ module bourne_avs_tb;
     mclk_cycles(2000);
     traffic_off();
     mclk_cycles(1200);
+    ring_read_check(A_LOOP_STATUS);
+
+    // period exponents below 4 and above 20
+    ring_write(A_LOOP_CTRL, 'h0101);
+    core_on = 'hff;
+    valid_pct = 30;
+    pos_spread = 3;
+    mclk_cycles(600);
+    traffic_off();
+    ring_write(A_LOOP_CTRL, 'h1f01);
+    core_on = 'hff;
+    mclk_cycles(300);
+    traffic_off();
+    mclk_cycles(100);
     ring_read_check(A_LOOP_STATUS);
     ring_write(A_LOOP_CTRL, 0);
     ring_read_check(A_LOOP_STATUS);
