@@ -1,8 +1,9 @@
-# synthesis, place and route, equivalence
+# synthesis, place and route, equivalence, simulation
 SYNTH_EXE := $(shell command -v gatesyn)
 SYNTH_SCRIPT := tools/synth.tcl
 PNR_EXE := $(shell command -v laypnr)
 EQUIV_SCRIPT := tools/equiv.sh
+SIMULATE := tools/simulate.sh
 
 tool-versions:
 	@$(SYNTH_EXE) --version | head -1
