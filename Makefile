@@ -105,3 +105,68 @@ equiv: place
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/orfs $(FLOW_DIR)/synth $(STAMPS) $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v
+
+# continuous integration: the README's test command
+.PHONY: ci
+ci:
+	signoff run signoff/bourne_avs.toml --only lock,design,bench,mutants --out build/signoff/ci
+	THREADS=8 bash .ci/flow_check.sh
+
+# project checks beside sign-off
+SCRIPTS_DIR := $(CURDIR)/build/scripts
+FINAL_NETLIST ?= $(FLOW_DIR)/placed.v
+FINAL_DEF ?= $(FLOW_DIR)/placed.def
+FINAL_DB ?= $(ORFS_RESULTS)/3_place.odb
+FINAL_SPEF ?=
+SCAN_RECORD ?= $(FLOW_DIR)/orfs/reports/asap7/bourne_avs/base/scan_chains.txt
+CELL_MODELS = $(wildcard $(SCRIPTS_DIR)/cells/*.v) models/fakeram7_256x32.v models/fakeram_256x64.v models/fakeregfile_32x46.v
+SCRIPT_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MODE_SDC=$(FUNC_SDC) SIMULATE=$(SIMULATE)
+
+.PHONY: project-checks clock-report idle-power slvt-share scan-shift reset-xcheck layout-check cell-models
+
+project-checks:
+	@status=0; for check in clock-report idle-power slvt-share scan-shift reset-xcheck layout-check; do \
+	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# the kit ships RVT models only, so the other thresholds get renamed copies
+cell-models:
+	@mkdir -p $(SCRIPTS_DIR)/cells
+	@for vt in R L SL; do for file in $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v; do \
+	  sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(SCRIPTS_DIR)/cells/$$(basename $$file .v)_$$vt.v; done; done
+
+clock-report:
+	@mkdir -p $(SCRIPTS_DIR)/clock_report
+	@status=0; rm -f $(SCRIPTS_DIR)/clock_report/*.rst; for corner in SS TT FF; do \
+	  $(SCRIPT_ENV) CLOCK_CORNER=$$corner CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) \
+	    CLOCK_TABLE=$(SCRIPTS_DIR)/clock_report/$$corner.rst $(PNR_EXE) -exit scripts/clock_report.tcl \
+	    > $(SCRIPTS_DIR)/clock_report/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(clock_report|note)' $(SCRIPTS_DIR)/clock_report/$$corner.log || { echo "clock_report $$corner: FAIL no verdict"; status=1; }; \
+	  cat $(SCRIPTS_DIR)/clock_report/$$corner.rst >> $(SCRIPTS_DIR)/clock_report/clock_report.rst 2>/dev/null; done; exit $$status
+
+idle-power: cell-models
+	@mkdir -p $(SCRIPTS_DIR)/idle_power
+	@test -f $(FINAL_NETLIST) || { echo "idle_power: FAIL no netlist $(FINAL_NETLIST)"; exit 1; }
+	@$(SIMULATE) bourne_avs_tb,power_dump tb/avs_model.sv tb/bourne_avs_tb.sv scripts/power_dump.sv $(FINAL_NETLIST) $(CELL_MODELS) \
+	  +test=workload +dump_file=$(SCRIPTS_DIR)/idle_power/workload.vcd > $(SCRIPTS_DIR)/idle_power/workload.log 2>&1 || \
+	  { tail -5 $(SCRIPTS_DIR)/idle_power/workload.log; echo "idle_power: FAIL the workload run did not finish"; exit 1; }
+	@grep -E '^(ERROR|BENCH)' $(SCRIPTS_DIR)/idle_power/workload.log | head -5
+	@$(SCRIPT_ENV) POWER_DB=$(FINAL_DB) POWER_SPEF=$(FINAL_SPEF) POWER_VCD=$(SCRIPTS_DIR)/idle_power/workload.vcd \
+	  POWER_LOG=$(SCRIPTS_DIR)/idle_power/workload.log $(PNR_EXE) -exit scripts/idle_power.tcl > $(SCRIPTS_DIR)/idle_power/power.log 2>&1; \
+	  status=$$?; grep -E '^(idle_power|corner|workload|idle) ' $(SCRIPTS_DIR)/idle_power/power.log || echo "idle_power: FAIL no verdict"; exit $$status
+
+slvt-share:
+	@NETLIST=$(FINAL_NETLIST) python3 scripts/slvt_share.py
+
+scan-shift: cell-models
+	@$(SCRIPT_ENV) NETLIST=$(FINAL_NETLIST) SCAN_RECORD=$(SCAN_RECORD) CELL_MODELS="$(CELL_MODELS)" \
+	  WORK_DIR=$(SCRIPTS_DIR)/scan_shift python3 scripts/scan_shift.py
+
+reset-xcheck: cell-models
+	@$(SCRIPT_ENV) NETLIST=$(FINAL_NETLIST) CELL_MODELS="$(CELL_MODELS)" WORK_DIR=$(SCRIPTS_DIR)/reset_xcheck python3 scripts/reset_xcheck.py
+
+layout-check:
+	@mkdir -p $(SCRIPTS_DIR)
+	@CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=routed $(CHECK) > $(SCRIPTS_DIR)/layout_check.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(SCRIPTS_DIR)/layout_check.log || echo "layout_check: FAIL no verdict"; \
+	  if [ $$status -eq 0 ]; then echo "layout_check: PASS $(notdir $(FINAL_DEF)) held to the floorplan and scan targets"; \
+	  else echo "layout_check: FAIL $(notdir $(FINAL_DEF))"; fi; exit $$status

@@ -8,6 +8,10 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set stage $::env(CHECK_STAGE)
+if {$stage ni {floorplan placed routed}} {
+  puts "check_floorplan: unknown stage $stage"
+  exit 1
+}
 set failures 0
 
 proc fail {message} {
@@ -323,7 +327,7 @@ foreach net [$block getNets] {
   }
 }
 
-if {$stage eq "placed"} {
+if {$stage in {placed routed}} {
   # clock gates
   set centre_x [expr {($core_x0 + $core_x1) / 2}]
   set centre_y [expr {($core_y0 + $core_y1) / 2}]
