@@ -119,20 +119,23 @@ FINAL_DEF ?= $(FLOW_DIR)/placed.def
 FINAL_DB ?= $(ORFS_RESULTS)/3_place.odb
 FINAL_SPEF ?=
 SCAN_RECORD ?= $(FLOW_DIR)/orfs/reports/asap7/bourne_avs/base/scan_chains.txt
-CELL_MODELS = $(wildcard $(SCRIPTS_DIR)/cells/*.v) models/fakeram7_256x32.v models/fakeram_256x64.v models/fakeregfile_32x46.v
+CELL_MODELS := $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(SCRIPTS_DIR)/cells/$(group)_$(vt).v)) \
+  models/fakeram7_256x32.v models/fakeram_256x64.v models/fakeregfile_32x46.v
 SCRIPT_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MODE_SDC=$(FUNC_SDC) SIMULATE=$(SIMULATE)
 
-.PHONY: project-checks clock-report idle-power slvt-share scan-shift reset-xcheck layout-check cell-models
+.PHONY: project-checks clock-report idle-power slvt-share scan-shift reset-xcheck layout-check
 
 project-checks:
 	@status=0; for check in clock-report idle-power slvt-share scan-shift reset-xcheck layout-check; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # the kit ships RVT models only, so the other thresholds get renamed copies
-cell-models:
+$(SCRIPTS_DIR)/cells/stamp:
 	@mkdir -p $(SCRIPTS_DIR)/cells
 	@for vt in R L SL; do for file in $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v; do \
-	  sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(SCRIPTS_DIR)/cells/$$(basename $$file .v)_$$vt.v; done; done
+	  group=$$(basename $$file | cut -d_ -f2); \
+	  sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(SCRIPTS_DIR)/cells/$${group}_$$vt.v; done; done
+	@touch $@
 
 clock-report:
 	@mkdir -p $(SCRIPTS_DIR)/clock_report
@@ -143,7 +146,7 @@ clock-report:
 	  grep -E '^(clock_report|note)' $(SCRIPTS_DIR)/clock_report/$$corner.log || { echo "clock_report $$corner: FAIL no verdict"; status=1; }; \
 	  cat $(SCRIPTS_DIR)/clock_report/$$corner.rst >> $(SCRIPTS_DIR)/clock_report/clock_report.rst 2>/dev/null; done; exit $$status
 
-idle-power: cell-models
+idle-power: $(SCRIPTS_DIR)/cells/stamp
 	@mkdir -p $(SCRIPTS_DIR)/idle_power
 	@test -f $(FINAL_NETLIST) || { echo "idle_power: FAIL no netlist $(FINAL_NETLIST)"; exit 1; }
 	@$(SIMULATE) bourne_avs_tb,power_dump tb/avs_model.sv tb/bourne_avs_tb.sv scripts/power_dump.sv $(FINAL_NETLIST) $(CELL_MODELS) \
@@ -157,11 +160,11 @@ idle-power: cell-models
 slvt-share:
 	@NETLIST=$(FINAL_NETLIST) python3 scripts/slvt_share.py
 
-scan-shift: cell-models
+scan-shift: $(SCRIPTS_DIR)/cells/stamp
 	@$(SCRIPT_ENV) NETLIST=$(FINAL_NETLIST) SCAN_RECORD=$(SCAN_RECORD) CELL_MODELS="$(CELL_MODELS)" \
 	  WORK_DIR=$(SCRIPTS_DIR)/scan_shift python3 scripts/scan_shift.py
 
-reset-xcheck: cell-models
+reset-xcheck: $(SCRIPTS_DIR)/cells/stamp
 	@$(SCRIPT_ENV) NETLIST=$(FINAL_NETLIST) CELL_MODELS="$(CELL_MODELS)" WORK_DIR=$(SCRIPTS_DIR)/reset_xcheck python3 scripts/reset_xcheck.py
 
 layout-check:

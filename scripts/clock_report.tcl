@@ -109,11 +109,14 @@ while {[llength $pending]} {
 set tree_built [expr {$widest <= 64 && $buffers > 0}]
 if {$tree_built} {
   set_propagated_clock [all_clocks]
+  source $platform/setRC.tcl
   if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
     set parasitics "SPEF $::env(CLOCK_SPEF)"
+  } elseif {[[$port getNet] getWire] ne "NULL"} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    set parasitics "extracted"
   } else {
-    source $platform/setRC.tcl
     estimate_parasitics -placement
     set parasitics "estimated from placement"
   }

@@ -37,11 +37,14 @@ foreach macro {fakeregfile_32x46 fakeram_256x64 fakeram7_256x32} {
 }
 read_db $database
 read_sdc $::env(MODE_SDC)
+source $platform/setRC.tcl
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
   set parasitics "SPEF $::env(POWER_SPEF)"
+} elseif {[[[[ord::get_db_block] findBTerm mclk] getNet] getWire] ne "NULL"} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set parasitics "extracted"
 } else {
-  source $platform/setRC.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
