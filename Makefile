@@ -74,6 +74,82 @@ run-place:
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	EXPORT_DB=$(ORFS_RESULTS)/3_place.odb EXPORT_DEF=$(FLOW_DIR)/placed.def EXPORT_NETLIST=$(FLOW_DIR)/placed.v $(EXPORT)
 
+# The long stages run on a fixed thread count, so that their results repeat.
+ROUTE_THREADS := 8
+ORFS_LONG := $(ORFS) NUM_CORES=$(ROUTE_THREADS)
+HANDOFF := $(FLOW_DIR)/handoff
+CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) flow/config.mk flow/layer_rc.tcl flow/clock_trunk.tcl \
+  flow/clock_balance.tcl flow/clock_report.tcl flow/post_cts.tcl flow/export.tcl
+
+.PHONY: cts globalroute route finish signoff timing run-cts run-globalroute run-route run-finish
+
+cts: place
+	$(STAGE) $(STAMPS)/cts $(addprefix -i ,$(CTS_INPUTS)) \
+	  -o $(ORFS_RESULTS)/4_cts.odb -o $(FLOW_DIR)/cts.def -- $(MAKE) --no-print-directory run-cts
+
+run-cts:
+	$(ORFS_LONG) do-4_1_cts do-4_cts
+	EXPORT_DB=$(ORFS_RESULTS)/4_cts.odb EXPORT_DEF=$(FLOW_DIR)/cts.def $(EXPORT)
+
+globalroute: cts
+	$(STAGE) $(STAMPS)/globalroute -i $(ORFS_RESULTS)/4_cts.odb -i flow/config.mk -i flow/export.tcl \
+	  -o $(ORFS_RESULTS)/5_1_grt.odb -o $(FLOW_DIR)/globalroute.def -- $(MAKE) --no-print-directory run-globalroute
+
+run-globalroute:
+	$(ORFS_LONG) do-5_1_grt
+	EXPORT_DB=$(ORFS_RESULTS)/5_1_grt.odb EXPORT_DEF=$(FLOW_DIR)/globalroute.def $(EXPORT)
+
+route: globalroute
+	$(STAGE) $(STAMPS)/route -i $(ORFS_RESULTS)/5_1_grt.odb -i flow/config.mk -i flow/export.tcl \
+	  -o $(ORFS_RESULTS)/5_route.odb -o $(FLOW_DIR)/route.def -- $(MAKE) --no-print-directory run-route
+
+run-route:
+	$(ORFS_LONG) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	EXPORT_DB=$(ORFS_RESULTS)/5_route.odb EXPORT_DEF=$(FLOW_DIR)/route.def $(EXPORT)
+
+finish: route
+	$(STAGE) $(STAMPS)/finish -i $(ORFS_RESULTS)/5_route.odb -i flow/config.mk -i flow/views.tcl -i flow/mode_sdc.tcl \
+	  -i $(FUNC_SDC) -i $(SHIFT_SDC) -i flow/picture.tcl \
+	  -o $(HANDOFF)/bourne_avs.gds -o $(HANDOFF)/bourne_avs.def -o $(HANDOFF)/bourne_avs.v \
+	  -o $(HANDOFF)/bourne_avs.spef -o $(HANDOFF)/bourne_avs.lef -o $(HANDOFF)/bourne_avs_slow.lib \
+	  -o $(HANDOFF)/bourne_avs_fast.lib -o $(HANDOFF)/bourne_avs_func.sdc -o $(HANDOFF)/bourne_avs_shift.sdc \
+	  -o $(FLOW_DIR)/layout.png -- $(MAKE) --no-print-directory run-finish
+
+run-finish:
+	$(ORFS_LONG) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_LONG) do-gds
+	mkdir -p $(HANDOFF)
+	cp $(ORFS_RESULTS)/6_final.gds $(HANDOFF)/bourne_avs.gds
+	cp $(ORFS_RESULTS)/6_final.def $(HANDOFF)/bourne_avs.def
+	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF)/bourne_avs.v
+	cp $(ORFS_RESULTS)/6_final.spef $(HANDOFF)/bourne_avs.spef
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$( [ $$corner = slow ] && echo $(SLOW_LIBS) || echo $(FAST_LIBS) )" \
+	    VIEW_DB=$(ORFS_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF)/bourne_avs.spef VIEW_DIR=$(HANDOFF) \
+	    $(PNR_EXE) -exit flow/views.tcl > $(FLOW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  VIEW_LIBS="$(SLOW_LIBS)" VIEW_DB=$(ORFS_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF)/bourne_avs.spef \
+	    VIEW_SDC=constraints/bourne_avs_$$mode.sdc VIEW_OUT=$(HANDOFF)/bourne_avs_$$mode.sdc \
+	    $(PNR_EXE) -exit flow/mode_sdc.tcl > $(FLOW_DIR)/mode_sdc_$$mode.log 2>&1 || { tail -20 $(FLOW_DIR)/mode_sdc_$$mode.log; exit 1; }; \
+	done
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$(HANDOFF)/bourne_avs.def PICTURE=$(FLOW_DIR)/layout.png \
+	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+signoff: finish
+	signoff run signoff/bourne_avs.toml --out build/signoff/full -j 8
+
+# timing of a saved stage, one session a corner: make timing TIMING_STAGE=5_1_grt TIMING_PARASITICS=global_routing
+TIMING_STAGE ?= 5_1_grt
+TIMING_PARASITICS ?= global_routing
+timing:
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$( [ $$corner = slow ] && echo $(SLOW_LIBS) || echo $(FAST_LIBS) )" \
+	    VIEW_DB=$(ORFS_RESULTS)/$(TIMING_STAGE).odb VIEW_SDC=$(FUNC_SDC) VIEW_PARASITICS=$(TIMING_PARASITICS) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_EXE) -exit flow/timing_report.tcl \
+	    > $(FLOW_DIR)/timing_$(TIMING_STAGE)_$$corner.rpt 2>&1 || { tail -20 $(FLOW_DIR)/timing_$(TIMING_STAGE)_$$corner.rpt; exit 1; }; \
+	done
+
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -88,6 +164,10 @@ check-floorplan: place
 
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_LIBS := $(filter-out %FAKE.lib,$(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_*.lib*))) \
+  $(ASAP7_LIB)/fakeregfile_32x46.lib $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram7_256x32.lib
+SLOW_LIBS := $(filter-out %FAKE.lib,$(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
+  $(ASAP7_LIB)/fakeregfile_32x46.lib $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram7_256x32.lib
+FAST_LIBS := $(filter-out %FAKE.lib %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_FF_nldm_*.lib*))) \
   $(ASAP7_LIB)/fakeregfile_32x46.lib $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram7_256x32.lib
 CHECK_FLOW := LEF_FILES="$(CHECK_LEFS)" LIB_FILES="$(CHECK_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   CHECK_DEF=$(FLOW_DIR)/placed.def $(PNR_EXE) -exit scripts/check_flow.tcl
