@@ -199,7 +199,7 @@ FINAL_DEF ?= $(FLOW_DIR)/placed.def
 FINAL_DB ?= $(ORFS_RESULTS)/3_place.odb
 FINAL_SPEF ?=
 SCAN_RECORD ?= $(FLOW_DIR)/orfs/reports/asap7/bourne_avs/base/scan_chains.txt
-CELL_MODELS := $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(SCRIPTS_DIR)/cells/$(group)_$(vt).v)) \
+CELL_MODELS := $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE PHYSICAL,$(SCRIPTS_DIR)/cells/$(group)_$(vt).v)) \
   models/fakeram7_256x32.v models/fakeram_256x64.v models/fakeregfile_32x46.v
 SCRIPT_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MODE_SDC=$(FUNC_SDC) SIMULATE=$(SIMULATE)
 
@@ -214,7 +214,8 @@ $(SCRIPTS_DIR)/cells/stamp:
 	@mkdir -p $(SCRIPTS_DIR)/cells
 	@for vt in R L SL; do for file in $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v; do \
 	  group=$$(basename $$file | cut -d_ -f2); \
-	  sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(SCRIPTS_DIR)/cells/$${group}_$$vt.v; done; done
+	  sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(SCRIPTS_DIR)/cells/$${group}_$$vt.v; done; \
+	  sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v > $(SCRIPTS_DIR)/cells/PHYSICAL_$$vt.v; done
 	@touch $@
 
 clock-report:
@@ -235,7 +236,7 @@ idle-power: $(SCRIPTS_DIR)/cells/stamp
 	@grep -E '^(ERROR|BENCH)' $(SCRIPTS_DIR)/idle_power/workload.log | head -5
 	@$(SCRIPT_ENV) POWER_DB=$(FINAL_DB) POWER_SPEF=$(FINAL_SPEF) POWER_VCD=$(SCRIPTS_DIR)/idle_power/workload.vcd \
 	  POWER_LOG=$(SCRIPTS_DIR)/idle_power/workload.log $(PNR_EXE) -exit scripts/idle_power.tcl > $(SCRIPTS_DIR)/idle_power/power.log 2>&1; \
-	  status=$$?; grep -E '^(idle_power|corner|workload|idle) ' $(SCRIPTS_DIR)/idle_power/power.log || echo "idle_power: FAIL no verdict"; exit $$status
+	  status=$$?; grep -E '^(idle_power:|corner|workload|idle) ' $(SCRIPTS_DIR)/idle_power/power.log || echo "idle_power: FAIL no verdict"; exit $$status
 
 slvt-share:
 	@NETLIST=$(FINAL_NETLIST) python3 scripts/slvt_share.py

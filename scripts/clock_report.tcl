@@ -125,8 +125,7 @@ if {$tree_built} {
 }
 
 proc arrival {iterm} {
-  set pin [sta::db_to_sta_pin $iterm]
-  expr {max([get_property $pin arrival_max_rise], 0.0)}
+  get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
 }
 
 proc spread {iterms} {
@@ -203,11 +202,14 @@ foreach row [concat [list $header] $rows] {
     puts $table "     - $cell"
   }
 }
+puts $table [format "\n%d of %d mclk flops (%.1f%%) are behind a regional gate.\n" $gated_flops $total_flops $share]
 close $table
 foreach row $rows {
   puts [format "%-24s %6s %8s %8s %8s %7s %8s  %s" {*}$row]
 }
-puts [format "flops behind a regional gate: %d of %d (%.1f%%)" $gated_flops $total_flops $share]
+set any_gate [expr {$gated_flops + [set "flops(capture gates)"]}]
+puts [format "flops behind a regional gate: %d of %d (%.1f%%), behind any gate with the capture gates: %d (%.1f%%)" \
+  $gated_flops $total_flops $share $any_gate [expr {100.0 * $any_gate / $total_flops}]]
 
 set figures [format "insertion %s ps (at most %.0f), skew %s ps (at most %.0f), gates at most %.0f ps, gated share %.1f%% (at least %.0f%%)" \
   $high $insertion_limit $skew $skew_limit $gate_limit $share $share_limit]

@@ -25,6 +25,15 @@ foreach figure {workload_start_ns workload_end_ns idle_start_ns idle_end_ns} {
   set window($figure) $value
 }
 
+# dump time steps a nanosecond
+set file [open $dump]
+set head [read $file 4096]
+close $file
+if {![regexp {\$timescale\s*(1|10|100)\s*(fs|ps|ns)} $head -> step unit]} {
+  fail_now "no time scale in the head of $dump"
+}
+set steps_per_ns [expr {[dict get {fs 1e6 ps 1e3 ns 1.0} $unit] / $step}]
+
 # typical corner
 foreach vt {LVT RVT SLVT} {
   foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
@@ -51,8 +60,17 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 
 # standard cells: the total less macros and pads
 proc cell_power {name from to} {
-  read_vcd -scope bourne_avs_tb/dut -nets -begin_time [expr {round($from * 1000)}] -end_time [expr {round($to * 1000)}] $::dump
-  report_activity_annotation
+  read_vcd -scope bourne_avs_tb/dut -nets -begin_time [expr {round($from * $::steps_per_ns)}] -end_time [expr {round($to * $::steps_per_ns)}] $::dump
+  set path [file join [file dirname $::dump] annotation_$name.txt]
+  report_activity_annotation > $path
+  set file [open $path]
+  set counts [regexp -all -inline -line {^\S+\s+\d+$} [read $file]]
+  close $file
+  set total [tcl::mathop::+ 0 {*}[lmap line $counts {lindex $line 1}]]
+  set unannotated [lindex [lsearch -inline $counts unannotated*] 1]
+  if {$total == 0 || $unannotated eq "" || $unannotated > 0.05 * $total} {
+    fail_now "the dump gives the $name window activity on [expr {$total - $unannotated}] of $total pins, so the dump and the database differ"
+  }
   set path [file join [file dirname $::dump] power_$name.json]
   report_power -format json -digits 6 > $path
   set file [open $path]
