@@ -194,10 +194,11 @@ ci:
 
 # project checks beside sign-off
 SCRIPTS_DIR := $(CURDIR)/build/scripts
-FINAL_NETLIST ?= $(FLOW_DIR)/placed.v
-FINAL_DEF ?= $(FLOW_DIR)/placed.def
-FINAL_DB ?= $(ORFS_RESULTS)/3_place.odb
-FINAL_SPEF ?=
+# the final layout by default, an earlier stage by these variables (FINAL_SPEF empty: estimated or extracted)
+FINAL_NETLIST ?= $(HANDOFF)/bourne_avs.v
+FINAL_DEF ?= $(HANDOFF)/bourne_avs.def
+FINAL_DB ?= $(ORFS_RESULTS)/6_final.odb
+FINAL_SPEF ?= $(HANDOFF)/bourne_avs.spef
 SCAN_RECORD ?= $(FLOW_DIR)/orfs/reports/asap7/bourne_avs/base/scan_chains.txt
 CELL_MODELS := $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE PHYSICAL,$(SCRIPTS_DIR)/cells/$(group)_$(vt).v)) \
   models/fakeram7_256x32.v models/fakeram_256x64.v models/fakeregfile_32x46.v
@@ -250,6 +251,7 @@ reset-xcheck: $(SCRIPTS_DIR)/cells/stamp
 
 layout-check:
 	@mkdir -p $(SCRIPTS_DIR)
+	@test -f $(FINAL_DEF) || { echo "layout_check: FAIL no DEF $(FINAL_DEF)"; exit 1; }
 	@CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=routed $(CHECK) > $(SCRIPTS_DIR)/layout_check.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(SCRIPTS_DIR)/layout_check.log || echo "layout_check: FAIL no verdict"; \
 	  if [ $$status -eq 0 ]; then echo "layout_check: PASS $(notdir $(FINAL_DEF)) held to the floorplan and scan targets"; \

@@ -12,7 +12,7 @@ proc fail_now {message} {
   exit 1
 }
 
-foreach path [list $database $::env(MODE_SDC)] {
+foreach path [list $database $::env(MODE_SDC) {*}[expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]] {
   if {![file readable $path]} {
     fail_now "cannot read $path"
   }
@@ -112,7 +112,7 @@ if {$tree_built} {
   source $platform/setRC.tcl
   if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
-    set parasitics "SPEF $::env(CLOCK_SPEF)"
+    set parasitics "SPEF [file tail $::env(CLOCK_SPEF)]"
   } elseif {[[$port getNet] getWire] ne "NULL"} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     set parasitics "extracted"

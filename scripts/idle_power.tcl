@@ -8,7 +8,7 @@ proc fail_now {message} {
   exit 1
 }
 
-foreach path [list $database $dump $::env(MODE_SDC) $::env(POWER_LOG)] {
+foreach path [list $database $dump $::env(MODE_SDC) $::env(POWER_LOG) {*}[expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]] {
   if {![file readable $path]} {
     fail_now "cannot read $path"
   }
@@ -49,7 +49,7 @@ read_sdc $::env(MODE_SDC)
 source $platform/setRC.tcl
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
-  set parasitics "SPEF $::env(POWER_SPEF)"
+  set parasitics "SPEF [file tail $::env(POWER_SPEF)]"
 } elseif {[[[[ord::get_db_block] findBTerm mclk] getNet] getWire] ne "NULL"} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   set parasitics "extracted"
