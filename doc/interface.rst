@@ -130,7 +130,7 @@ Droop filter
 ~~~~~~~~~~~~
 
 Each monitor has a window of the last ``W`` slack samples of its valid codes,
-``W = DROOP_WINDOW`` (8 to 32, built as 8), with a fill count and a running
+``W = DROOP_WINDOW`` (8 to 32, built as 9), with a fill count and a running
 sum ``S``. At each valid sample ``s`` of the monitor:
 
 - a droop is flagged if the window is full and ``W (s + DEPTH) < S``, which is

@@ -1,5 +1,5 @@
 module bourne_avs #(
-  parameter int DROOP_WINDOW = 8
+  parameter int DROOP_WINDOW = 9
 ) (
   input  logic         mclk,
   input  logic         mclk_rst_n,
