@@ -5,6 +5,10 @@ PNR_EXE := $(shell command -v laypnr)
 EQUIV_SCRIPT := tools/equiv.sh
 SIMULATE := tools/simulate.sh
 
+# The layout tool's tree builder delays a tree by up to 65 ps to spare hold buffers (CTS-0957), which
+# the flow's own balancing of the regions would then chase.
+PNR_CLOCK_TREE_ARGS := -no_tree_balance
+
 tool-versions:
 	@$(SYNTH_EXE) --version | head -1
 	@$(PNR_EXE) -version | tail -1
