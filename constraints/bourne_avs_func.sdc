@@ -59,12 +59,15 @@ set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # resets
-set_input_delay {*}$mclk_outside -max [expr {0.5 * $mclk_period}] [get_ports mclk_rst_n]
-set_input_delay {*}$mclk_outside -min 0 [get_ports mclk_rst_n]
-set_input_delay {*}$pmc_outside -max [expr {0.4 * $pmc_period}] [get_ports pmc_rst_n]
-set_input_delay {*}$pmc_outside -min 0 [get_ports pmc_rst_n]
-set_input_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports ring_rst_n]
-set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
+# A reset is asserted asynchronously, and its bound below ignores clock latency. Its input delay is
+# therefore taken from the clock edge itself, not from the tree's mean arrival, which the bound would
+# otherwise count on top of the delay.
+set_input_delay -clock mclk -max [expr {0.5 * $mclk_period}] [get_ports mclk_rst_n]
+set_input_delay -clock mclk -min 0 [get_ports mclk_rst_n]
+set_input_delay -clock pmc_clk -max [expr {0.4 * $pmc_period}] [get_ports pmc_rst_n]
+set_input_delay -clock pmc_clk -min 0 [get_ports pmc_rst_n]
+set_input_delay -clock ring_clk -max [expr {0.4 * $ring_period}] [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 0 [get_ports ring_rst_n]
 # Each reset is asserted asynchronously and goes to reset synchronizers in all three domains, so its
 # paths are bounded by the period of its own clock.
 set_max_delay -ignore_clock_latency $mclk_period -from [get_ports mclk_rst_n]
