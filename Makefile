@@ -76,10 +76,10 @@ run-place:
 
 # The long stages run on a fixed thread count, so that their results repeat.
 ROUTE_THREADS := 8
-ORFS_LONG := $(ORFS) NUM_CORES=$(ROUTE_THREADS)
+ORFS_LONG := $(ORFS) NUM_CORES=$(ROUTE_THREADS) CLOCK_TREE_TOOL_ARGS='$(PNR_CLOCK_TREE_ARGS)'
 HANDOFF := $(FLOW_DIR)/handoff
 CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) flow/config.mk flow/layer_rc.tcl flow/clock_trunk.tcl \
-  flow/clock_balance.tcl flow/clock_report.tcl flow/post_cts.tcl flow/export.tcl
+  flow/clock_balance.tcl flow/clock_report.tcl flow/post_cts.tcl flow/export.tcl tools/tools.mk
 
 .PHONY: cts globalroute route finish signoff timing run-cts run-globalroute run-route run-finish
 

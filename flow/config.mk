@@ -42,3 +42,30 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# corners for repair from the clock tree on; the SRAM views serve both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_SOURCE)/layer_rc.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SOURCE)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_SOURCE)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE = $(SDC_FILE)
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_L
+export CLOCK_BRANCH_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_LEAF_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_LEAF_FANOUT = 28
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_BALANCE_TOLERANCE = 9
+export CLOCK_BALANCE_ROUNDS = 16
+export CLOCK_TREE_ARGS = $(CLOCK_TREE_TOOL_ARGS) \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# timing repair, in ps
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

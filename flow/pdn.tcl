@@ -15,8 +15,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 both run horizontally, so the M6 straps reach up to the M9 straps across them
-add_pdn_connect -grid core -layers {M6 M9}
+# M6 and M8 both run horizontally, so the M6 straps reach up to the M9 straps across them. The default
+# via arrays of that stack break the cut spacing rules on V6 and V8.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
 # The default V8 array breaks the rules for cuts on M8 and M9.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/bourne_avs.v"
-def = "build/flow/placed.def"
+def = "build/flow/handoff/bourne_avs.def"
+gds = "build/flow/handoff/bourne_avs.gds"
 
 [[mode]]
 name = "func"
