@@ -3,7 +3,7 @@ package avs_model_pkg;
 
   localparam int MONITORS = 64;
   localparam int CORES = 8;
-  localparam int WINDOW = 8;
+  localparam int WINDOW = 9;
   localparam int HISTORY = 4096;
   localparam longint COUNT_LIMIT = (64'd1 << 46) - 1;
 
@@ -751,6 +751,8 @@ package avs_model_pkg;
     function void loop_step(longint edge_index, bit sample_valid, int slack, bit droop_any, bit throttled_any);
       loop_candidate keep[$];
       int error_term;
+      int gain_i;
+      int gain_p;
       int code;
       int word;
       int period;
@@ -775,8 +777,11 @@ package avs_model_pkg;
         if (cand.ctrl[0] && edge_index > cand.origin && ((edge_index - cand.origin) % period) == 0) begin
           if (cand.seen && !cand.outstanding) begin
             error_term = loop_target - cand.worst;
-            cand.integral = sat16(cand.integral + ((loop_gain >> 4) & 'hf) * error_term);
-            code = (16 * loop_vbase + (loop_gain & 'hf) * error_term + cand.integral) >>> 4;
+            // int gains keep the sum signed, so that a negative sum shifts arithmetically
+            gain_i = (loop_gain >> 4) & 15;
+            gain_p = loop_gain & 15;
+            cand.integral = sat16(cand.integral + gain_i * error_term);
+            code = (16 * loop_vbase + gain_p * error_term + cand.integral) >>> 4;
             if (code < loop_vmin) code = loop_vmin;
             else if (code > loop_vmax) code = loop_vmax;
             word = (code & 'hff) | (cal_band << 8) | (int'(cand.droop) << 10) | (int'(cand.throttled) << 11) |
