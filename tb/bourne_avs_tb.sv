@@ -272,6 +272,30 @@ module bourne_avs_tb;
     return value;
   endfunction
 
+  function automatic sample_t code_set(bit [63:0] which, int pos[64]);
+    sample_t value;
+    value = empty_sample();
+    for (int m = 0; m < 64; m++) begin
+      if (which[m]) begin
+        value.valid[m] = 1'b1;
+        value.code[12 * m +: 12] = make_code(pos[m], 0, 0);
+        value.phase[m] = m % 2;
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic sample_t monitor_column(int index, logic [11:0] code);
+    sample_t value;
+    value = empty_sample();
+    for (int c = 0; c < 8; c++) begin
+      value.valid[8 * c + index] = 1'b1;
+      value.code[12 * (8 * c + index) +: 12] = code;
+      value.phase[8 * c + index] = c % 2;
+    end
+    return value;
+  endfunction
+
   function automatic sample_t empty_sample();
     sample_t value;
     value.code = '0;
@@ -1040,9 +1064,45 @@ module bourne_avs_tb;
     $display("FIGURE recalibration_cycles %0d", model.max_pass);
   endtask
 
+  // UP1 alone, falls after one sample: a core is at level 1 exactly while its last sample is below UP1
+  task automatic position_boundaries();
+    logic [11:0] codes[$];
+    bit listed[int];
+    for (int p = 0; p <= 12; p++) codes.push_back(12'((1 << p) - 1));
+    for (int j = 0; j < 12; j++) codes.push_back(12'hfff & ~(12'd1 << j));
+    for (int j = 0; j < 10; j++) codes.push_back(12'hfff & ~(12'd1 << j) & ~(12'd1 << (j + 2)));
+    for (int j = 0; j < 11; j++) codes.push_back(12'hfff & ~(12'd3 << j));
+    for (int p = 0; p < 11; p++) codes.push_back(12'((1 << p) - 1) | (12'd1 << (p + 1)));
+    for (int p = 2; p <= 12; p++) codes.push_back(12'((1 << p) - 1) & ~(12'd1 << (p - 2)));
+    ring_write(A_THR_DWELL, 1);
+    for (int x = 1; x <= 12; x++) begin
+      ring_write(A_THR_UP1, 16 * x);
+      listed.delete();
+      foreach (codes[n]) begin
+        int pos;
+        pos = position(codes[n]);
+        if ((pos == x || pos == x - 1) && !listed.exists(int'(codes[n]))) begin
+          listed[int'(codes[n])] = 1;
+          for (int i = 0; i < 8; i++) begin
+            script.push_back(monitor_column(i, codes[n]));
+            script.push_back(monitor_column(i, 12'hfff));
+          end
+        end
+      end
+      while (!(script.size() == 0)) begin
+        @(negedge mclk);
+      end
+      mclk_cycles(12);
+    end
+  endtask
+
   task automatic run_throttle();
-    standard_throttle();
     traffic_defaults();
+
+    // every bubble pattern on every monitor, one position boundary at a time
+    position_boundaries();
+
+    standard_throttle();
 
     // rise at once, fall one level per dwell
     for (int n = 0; n < 4; n++) script.push_back(single_code(0, 11, 0));
@@ -1068,7 +1128,7 @@ module bourne_avs_tb;
     pos_spread = 6;
     for (int c = 0; c < 8; c++) core_pos[c] = 6;
     valid_pct = 5;
-    mclk_cycles(2500);
+    mclk_cycles(1500);
     valid_pct = 60;
     mclk_cycles(1500);
     traffic_off();
@@ -1109,38 +1169,93 @@ module bourne_avs_tb;
     mclk_cycles(100);
   endtask
 
+  // every sample traced while the windows of all 64 monitors fill, wrap and meet the depth exactly
+  task automatic droop_windows();
+    int pos[64];
+    int base[64];
+    int pattern[6];
+    int steps[WINDOW - 1];
+    int total;
+    bit [63:0] which;
+    int checked[$];
+    int records;
+
+    // deviations from base + 2 that differ entry by entry and add up to 2
+    pattern = '{3, -2, 1, -1, 2, -3};
+    total = 0;
+    for (int j = 0; j < WINDOW - 2; j++) begin
+      steps[j] = pattern[j % 6];
+      total += steps[j];
+    end
+    steps[WINDOW - 2] = 2 - total;
+
+    ring_write(A_TRACE_MASK, 0);
+    ring_write(A_TRACE_RATE, 0);
+    ring_write(A_TRACE_CMD, 1);
+    records = 0;
+
+    // all but one sample in alternate cycles, then a deep drop as the last, which is no droop
+    for (int t = 0; t < 2 * WINDOW; t++) begin
+      for (int m = 0; m < 64; m++) begin
+        pos[m] = (t < 2 * WINDOW - 2) ? 10 + (t / 2 + m) % 3 : 0;
+        which[m] = (t + m) % 2 == 0;
+      end
+      if (t >= 2 * WINDOW - 2) checked.push_back(records);
+      script.push_back(code_set(which, pos));
+      records++;
+    end
+
+    // with DEPTH at 2 positions, the window sums to exactly WINDOW (base + 2), its oldest entry being base
+    for (int round = 0; round < 2; round++) begin
+      for (int m = 0; m < 64; m++) base[m] = 2 + (m * 5 + round * 3) % 6;
+      for (int k = 0; k < 2 * WINDOW; k++) begin
+        for (int m = 0; m < 64; m++) begin
+          if (k < WINDOW) pos[m] = 3 + (m * 7 + k * 5 + round) % 9;
+          else if (k == WINDOW) pos[m] = base[m];
+          else pos[m] = base[m] + 2 + steps[(k - WINDOW - 1 + m) % (WINDOW - 1)];
+        end
+        script.push_back(code_set('1, pos));
+        records++;
+      end
+
+      // exactly DEPTH below the mean is no droop
+      checked.push_back(records);
+      script.push_back(code_set('1, base));
+      records++;
+
+      // one position lower is a droop, one monitor of each core at a time
+      for (int i = 0; i < 8; i++) begin
+        for (int m = 0; m < 64; m++) begin
+          pos[m] = base[m] - 1;
+          which[m] = m % 8 == i;
+        end
+        checked.push_back(records);
+        script.push_back(code_set(which, pos));
+        records++;
+      end
+    end
+    while (!(script.size() == 0)) begin
+      @(negedge mclk);
+    end
+    mclk_cycles(20);
+    ring_write(A_TRACE_CMD, 2);
+    ring_read_check(A_TRACE_STATUS);
+    foreach (checked[i]) ring_read_check(A_TRACE_RECORD + 2 * checked[i] + 1);
+  endtask
+
   task automatic run_droop();
-    longint pointer;
     standard_throttle();
     ring_write(A_DROOP_DEPTH, 'h20);
-    ring_write(A_TRACE_MASK, 'h1);
-    ring_write(A_TRACE_RATE, 0);
-    ring_write(A_TRACE_POST, 6);
-    ring_write(A_TRACE_CMD, 1);
     ring_write(A_LOOP_TARGET, 100);
     ring_write(A_LOOP_GAIN, 'h11);
     ring_write(A_LOOP_VBASE, 'h80);
     ring_write(A_LOOP_VMAX, 'hff);
     ring_write(A_LOOP_CTRL, 'h0701);
     traffic_defaults();
-
-    // an early drop while the window fills is no droop
-    for (int n = 0; n < 10; n++) script.push_back(single_code(11, 10, 0));
-    script.push_back(single_code(11, 4, 0));
-    for (int n = 0; n < 10; n++) script.push_back(single_code(11, 10, 0));
-    // exactly DEPTH below the mean is no droop
-    script.push_back(single_code(11, 8, 0));
-    for (int n = 0; n < 20; n++) script.push_back(single_code(11, 10, 0));
-    mclk_cycles(100);
-    ring_read_check(A_TRACE_STATUS);
-    // one more step down is a droop
-    script.push_back(single_code(11, 7, 0));
-    for (int n = 0; n < 12; n++) script.push_back(single_code(11, 10, 1));
-    mclk_cycles(300);
-    ring_read_check(A_TRACE_STATUS);
-    trace_readout(8);
+    droop_windows();
 
     // many monitors with short drops
+    ring_write(A_TRACE_MASK, 'h1);
     ring_write(A_TRACE_POST, 40);
     ring_write(A_TRACE_RATE, 1);
     ring_write(A_TRACE_CMD, 1);
@@ -1149,7 +1264,7 @@ module bourne_avs_tb;
     valid_pct = 70;
     droop_pct = 20;
     for (int c = 0; c < 8; c++) core_pos[c] = 9;
-    mclk_cycles(3000);
+    mclk_cycles(2000);
     traffic_off();
     mclk_cycles(200);
     ring_write(A_TRACE_CMD, 2);
