@@ -28,6 +28,7 @@ module bourne_avs_tb;
   logic [7:0] ring_in_data;
   logic ring_out_valid;
   logic [7:0] ring_out_data;
+  logic scan_mode;
   logic [17:0] scan_out;
 
   bourne_avs dut (
@@ -51,7 +52,7 @@ module bourne_avs_tb;
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_en        (1'b0),
     .scan_in        (18'd0),
     .scan_out       (scan_out)
@@ -488,6 +489,8 @@ module bourne_avs_tb;
   longint response_times[$];
   int responses_total;
   int forwarded_total;
+  bit scan_reset_check;
+  int scan_checks;
 
   always @(posedge ring_clk) begin
     rcycle <= rcycle + 1;
@@ -508,6 +511,15 @@ module bourne_avs_tb;
 
     if (rcycle >= 6 && $isunknown(out_valid)) begin
       fail($sformatf("ring_out_valid unknown at ring edge %0d", edge_next));
+    end
+
+    // with the synchronizers bypassed, the port closes at the first edge after the fall
+    if (scan_reset_check && ring_fall_r >= 0 && rcycle == ring_fall_r + 1) begin
+      scan_checks++;
+      if (out_valid !== 1'b0) begin
+        fail($sformatf("ring_out_valid %b at ring edge %0d, the first after ring_rst_n fell with scan_mode set",
+                       out_valid, rcycle));
+      end
     end
 
     // output seen at the coming edge
@@ -632,6 +644,11 @@ module bourne_avs_tb;
     end
   endtask
 
+  // reads carry data bytes that the node must ignore
+  function automatic longint read_filler(int addr);
+    return 32'hc3a5_5a3c ^ {addr[15:0], addr[15:0]};
+  endfunction
+
   // one access to this node at a time, checked against the model when the model reaches it
   typedef struct {
     int op;
@@ -662,7 +679,7 @@ module bourne_avs_tb;
         @(negedge ring_clk);
       end
       request = ring_requests[0];
-      packet_bytes(request.op, request.addr, (request.op == 1) ? request.data : 0, bytes);
+      packet_bytes(request.op, request.addr, (request.op == 1) ? request.data : read_filler(request.addr), bytes);
       ring_push(bytes, 7);
       t_lo = node_request_m;
       request_r = node_request_r;
@@ -852,9 +869,9 @@ module bourne_avs_tb;
     ring_write(A_HIST_SHIFT, 3);
     ring_write(A_HIST_CLEAR, 'hff);
     ring_write(A_HIST_RUN, 'hff);
-    ring_write(A_TRACE_RATE, 3);
+    ring_write(A_TRACE_RATE, 63);
     ring_write(A_TRACE_MASK, 'h1);
-    ring_write(A_TRACE_POST, 200);
+    ring_write(A_TRACE_POST, 300);
     ring_write(A_TRACE_CMD, 1);
     ring_write(A_LOOP_TARGET, 40);
     ring_write(A_LOOP_GAIN, 'h12);
@@ -874,11 +891,12 @@ module bourne_avs_tb;
     for (int c = 0; c < 8; c++) core_pos[c] = 6 + c % 5;
     workload_first = -1;
     workload_last = -1;
+    // long enough for the trace sample count to pass 2^14
     @(negedge mclk);
     start_ns = $realtime;
     core_on = 'hff;
     workload_window = 1;
-    mclk_cycles(12000);
+    mclk_cycles(16600);
     @(negedge mclk);
     workload_window = 0;
     model.workload_to = workload_last + 1;
@@ -1412,6 +1430,15 @@ module bourne_avs_tb;
     ring_write(A_TRACE_POST, 0);
     ring_write(A_TRACE_CMD, 5);
     ring_read_check(A_TRACE_STATUS);
+
+    // a sample trigger with a post count of 0, recorded because the rate selects it
+    ring_write(A_TRACE_MASK, 'h2);
+    ring_write(A_TRACE_CMD, 1);
+    for (int n = 0; n < 7; n++) script.push_back(single_code(20, (n == 3) ? 1 : 9, 0));
+    mclk_cycles(40);
+    ring_read_check(A_TRACE_STATUS);
+    trace_readout(2);
+    ring_write(A_TRACE_MASK, 0);
     ring_write(A_TRACE_RATE, 0);
     ring_write(A_TRACE_CMD, 1);
     core_on = 'hff;
@@ -1485,6 +1512,24 @@ module bourne_avs_tb;
     ring_read_check(A_LOOP_STATUS);
     ring_write(A_LOOP_CTRL, 0);
     ring_read_check(A_LOOP_STATUS);
+
+    // integral saturated both ways, the code clamped at VMAX and VMIN
+    ring_write(A_LOOP_TARGET, 'h1ff);
+    ring_write(A_LOOP_GAIN, 'hf0);
+    ring_write(A_LOOP_VMAX, 'hb0);
+    for (int direction = 0; direction < 2; direction++) begin
+      if (direction == 1) ring_write(A_LOOP_TARGET, 'h200);
+      ring_write(A_LOOP_CTRL, 'h0401);
+      traffic_defaults();
+      core_on = 'hff;
+      pos_spread = 0;
+      for (int c = 0; c < 8; c++) core_pos[c] = direction == 0 ? 0 : 12;
+      mclk_cycles(300);
+      traffic_off();
+      mclk_cycles(40);
+      ring_read_check(A_LOOP_STATUS);
+      ring_write(A_LOOP_CTRL, 0);
+    end
   endtask
 
   task automatic reset_traffic();
@@ -1519,7 +1564,12 @@ module bourne_avs_tb;
     fork
       ring_read(A_THR_UP1, data, status);
     join_none
-    #95;
+
+    // the reset reaches the ring side while the read waits for mclk
+    while (!(ring_send_bytes.size() == 2)) begin
+      @(negedge ring_clk);
+      #1;
+    end
     assert_mclk_reset();
     mclk_cycles(60);
     ring_read(A_ID, data, status);
@@ -1618,10 +1668,36 @@ module bourne_avs_tb;
     mclk_cycles(500);
     traffic_off();
     mclk_cycles(50);
+
+    // scan_mode set, reset in the middle of a forwarded packet
+    scan_mode = 1'b1;
+    packet_bytes('h21, 'h0123, 'h89ab_cdef, bytes);
+    for (int i = 0; i < 7; i++) ring_send_bytes.push_back({1'b1, bytes[i]});
+    ring_send_bytes.push_back(9'h000);
+    while (!(ring_send_bytes.size() <= 4)) begin
+      @(negedge ring_clk);
+      #1;
+    end
+    @(posedge ring_clk);
+    #1.2;
+    if (ring_out_valid !== 1'b1) fail("scan reset: no byte was being forwarded when ring_rst_n fell");
+    scan_reset_check = 1;
+    assert_ring_reset();
+    #120;
+    @(negedge ring_clk);
+    release_ring_reset();
+    repeat (10) @(negedge ring_clk);
+    scan_mode = 1'b0;
+    scan_reset_check = 0;
+    if (scan_checks == 0) fail("scan reset: ring_out_valid was not checked after the reset");
+    responses.delete();
+    response_times.delete();
+    ring_read_check(A_ID);
   endtask
 
   task automatic run_ring();
     logic [7:0] bytes[7];
+    int writable[$];
     int status;
     longint data;
     int responses_before;
@@ -1660,6 +1736,18 @@ module bourne_avs_tb;
     ring_read_check(A_LOOP_VMAX);
     ring_read_check(A_HIST_CLEAR);
     ring_read_check(A_TRACE_CMD);
+
+    // every writable register read twice after a write, the reads carrying data bytes
+    writable = '{'h10, 'h11, 'h12, 'h13, 'h14, 'h15, 'h16, 'h20, 'h30, 'h31, 'h32, 'h41, 'h42, 'h43, 'h44, 'h51,
+                 'h71, 'h72, 'h73, 'h74, 'h75};
+    for (int b = 0; b < 4; b++) begin
+      for (int field = 0; field < 3; field++) writable.push_back(A_CAL_VLOW + 4 * b + field);
+    end
+    foreach (writable[i]) ring_write(writable[i], ~read_filler(writable[i]) & 'hffff_ffff);
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (writable[i]) ring_read_check(writable[i]);
+    end
+    ring_write(A_HIST_RUN, 0);
 
     // forwarding with hop counts
     for (int hop = 1; hop < 16; hop += 3) begin
@@ -1702,7 +1790,7 @@ module bourne_avs_tb;
     while (!(ring_send_bytes.size() == 0)) begin
       @(negedge ring_clk);
     end
-    repeat (300) @(negedge ring_clk);
+    repeat (150) @(negedge ring_clk);
     if (responses_total - responses_before != 1) begin
       fail($sformatf("ring: %0d responses to a request and a second one sent while it was pending", responses_total - responses_before));
     end
@@ -1789,6 +1877,9 @@ module bourne_avs_tb;
     mclk_rst_n = 1'b0;
     pmc_rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    scan_mode = 1'b0;
+    scan_reset_check = 0;
+    scan_checks = 0;
 
     // all domains leave reset
     #120;
