@@ -438,7 +438,8 @@ workload windows, and is set by that run.
 Shift mode
 ~~~~~~~~~~
 
-In the ``shift`` mode ``scan_en`` drives the test enable (SE) of all 14 clock gates,
+In the ``shift`` mode ``scan_en`` drives the test enable (SE) of every clock gate
+(the six regional gates, the eight capture gates and the 576 window entry gates),
 so every gate is open while the chains shift. A reset also forces every regional
 gate open, so synchronous resets reach gated registers.
 
@@ -702,58 +703,46 @@ the chip grid.
 Size
 ----
 
+The plan estimated 42,100 cells and 50,100 placed instances at a window of 16,
+with 21,100 cells in the droop filters. The first synthesis at 943 ps counted
+more, because ASAP7's scan flops have only an inverted output and the
+polarity-keeping synthesis puts an inverter behind most registers.
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 25 25 25 25
 
-   * - unit
-     - cells (estimate, DROOP_WINDOW = 16)
-     - cells after the first synthesis
-   * - monitor input and bubble correction
-     - 4,000
-     -
-   * - thresholds and slack
-     - 3,500
-     -
-   * - minimum trees
-     - 2,500
-     -
-   * - throttle
-     - 1,000
-     -
-   * - droop filters (10,240 window bits, entry enables, oldest-sample
-       multiplexers, sums and compares)
-     - 21,100
-     -
-   * - histogram logic
-     - 2,500
-     -
-   * - trace logic
-     - 1,500
-     -
-   * - calibration and voltage loop
-     - 2,500
-     -
-   * - ring, PMC and register access
-     - 3,000
-     -
-   * - clock hub
-     - 300
-     -
-   * - total cells
-     - 42,100
-     -
-   * - placed instances (with taps, clock and repair buffers)
-     - 50,100
-     -
+   * - ``DROOP_WINDOW``
+     - cells after synthesis
+     - registers
+     - placed instances
+   * - 8
+     - 40,689
+     - 11,023
+     - 47,670
+   * - 9 (built)
+     - 44,877
+     - 11,791
+     - 52,194
+   * - 10
+     - 46,219
+     - 12,431
+     - 53,984
+   * - 16
+     - 51,986
+     - 16,271
+     - 61,087
 
 ``DROOP_WINDOW`` (8 to 32, planned 16) is the sizing parameter. Each step adds 640
-window bits (64 monitors of 10 bits), 64 entry enables and their multiplexer inputs,
-about 1,140 placed instances and about 290 um2 of cells. The range therefore spans
-about 41,000 placed instances (core near 184 x 92 um) at 8 to 68,000 (near 244 x
-122 um) at 32. The first synthesis counts the cells and sets the parameter to come
-nearest 50,000 placed instances, expected at 16, and the outline follows from its
-cell area. SLVT cells must stay at or below 32% of the cells.
+window bits (64 monitors of 10 bits) and 64 entry clock gates with their
+oldest-sample multiplexer inputs, about 1,000 to 1,700 cells. Each window entry
+has its own clock gate, so an entry is clocked only in the cycle in which it is
+written and needs no hold multiplexer. Without those gates the window of 16 took
+72,743 cells. The window of 8 comes nearest 50,000 placed instances, but it
+leaves 89.8% of the mclk flops behind a regional gate, because the 896 capture
+flops and the 211 flops of the ungated branch are a fixed count. The window is
+therefore built as 9 (90.5%), the smallest that meets the 90% target. SLVT cells
+must stay at or below 32% of the cells.
 
 Verification
 ------------

@@ -1,6 +1,11 @@
 Window choice and first placement
 =================================
 
+The window was first set to 8 and then to 9. The first clock report showed that
+at 8 only 89.8% of the mclk flops sat behind a regional gate, against at least
+90%: the 896 capture flops and the 211 flops of the ungated branch do not scale
+with the window. A window of 9 gives 90.5%.
+
 The first synthesis at 943 ps counted the cells for each droop window, and
 ``DROOP_WINDOW`` was set to come nearest 50,000 placed instances. Placement
 adds about 7,000 instances to the synthesized count (taps, repair buffers and
@@ -66,3 +71,23 @@ the clock tree, with 8.6% SLVT cells, so it is left to timing repair.
 The picture shows the cells without the supply straps: the calibration SRAM
 in the north-west corner, the eight register files in the south-west corner,
 the two trace SRAMs at the east edge with the east pins between them.
+
+Placement at the window of 9
+----------------------------
+
+At commit cf7c6f4: 44,877 cells after synthesis, 11,791 registers, 52,194
+placed instances. Timing at SS with ideal clocks before any timing repair:
+
+========== ============ ============ ===========
+mode       setup WNS    setup TNS    hold WNS
+========== ============ ============ ===========
+func       -59.1 ps     -643.8 ps    +20.3 ps
+========== ============ ============ ===========
+
+The worst path now runs from core 7's minimum
+(``u_core_min.core_slack[72]``) across the die to the histogram bank in the
+south-west corner, through the bin subtraction (a ripple of eight full adders,
+300 ps) and the same-bin forwarding compare into
+``g_hist[7].u_hist.forward_q``. It is 12 ps beyond the 5% allowed before the
+tree. Timing repair after the tree closes it (see the clock tree record); the
+RTL was left as it is.
