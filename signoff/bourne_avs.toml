@@ -44,3 +44,26 @@ model = ["models/fakeram7_256x32.v"]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["mclk_rst_n", "pmc_rst_n", "ring_rst_n"]
+to = ["u_hub.mclk_delay_q", "u_hub.pmc_delay_q", "u_hub.ring_delay_q", "u_ring.access_req", "u_ring.response_ack", "u_ring.send_data_q", "u_ring.send_status_q", "u_ring.state_q", "u_pmc.code_data", "u_pmc.code_req", "u_pmc.have_code_q", "u_pmc.req_ack", "u_pmc.req_valid_q"]
+modes = ["func"]
+reason = "the scan_mode bypass of each reset synchronizer: scan_mode is 0 in func, so the pin reaches these registers only through the synchronizer; in scan test the pin drives the reset directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["mclk_rst_n", "pmc_rst_n", "ring_rst_n"]
+reason = "each reset enters a reset_sync of every domain that it reaches"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.access_req", "u_regs.access_ack", "u_regs.response_req", "u_ring.response_ack", "u_pmc.code_req", "u_loop.code_ack", "u_loop.req", "u_pmc.req_ack", "u_hub.mclk_delay_q"]
+reason = "request and acknowledge of the four-phase handshakes, and the delayed mclk reset that holds the far ports closed, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.access_addr", "u_ring.access_wdata", "u_ring.access_write", "u_regs.response_rdata", "u_regs.response_status", "u_loop.req_data", "u_pmc.code_data"]
+reason = "held data of the handshakes, taken only after the synchronized request of the same handshake"
