@@ -141,31 +141,63 @@ foreach inst [list $root $free $capture_root $droop_direct] {
 }
 set_dont_touch [get_nets [$trunk getName]]
 
-# Each capture gate drives one level of leaf buffers, each over a run of its flops in x, so that the
-# gate sees its edge only about a buffer delay before the flops.
-foreach inst $capture {
+# Leaf buffers behind a gate, each over a run of its flops along the longer side of their spread.
+proc drive_by_leaves {gate fanout} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
   set flops {}
-  foreach iterm [[output_net_of $inst] getITerms] {
+  foreach iterm [[output_net_of $gate] getITerms] {
     if {[$iterm isInputSignal]} {
       set flop [$iterm getInst]
       lassign [centre_of $flop] x y
       lappend flops [list $x $y "[string map {\\ {}} [$flop getName]]/[[$iterm getMTerm] getName]"]
     }
   }
-  set flops [lsort -integer -index 0 $flops]
-  set groups [expr {int(ceil([llength $flops] / double($::env(CLOCK_LEAF_FANOUT))))}]
+  set xs [lmap flop $flops { lindex $flop 0 }]
+  set ys [lmap flop $flops { lindex $flop 1 }]
+  set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set flops [lsort -integer -index $along $flops]
+  set groups [expr {int(ceil([llength $flops] / double($fanout)))}]
   set size [expr {int(ceil([llength $flops] / double($groups)))}]
-  $inst setDoNotTouch 0
+  $gate setDoNotTouch 0
   for {set first 0} {$first < [llength $flops]} {incr first $size} {
     set group [lrange $flops $first [expr {$first + $size - 1}]]
     set x [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 0 }]] / double([llength $group]) / $units}]
     set y [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 1 }]] / double([llength $group]) / $units}]
     set leaf [insert_buffer -buffer_cell $::env(CLOCK_LEAF_CELL) -load_pins [lmap flop $group { lindex $flop 2 }] \
-      -buffer_name clk_capture_leaf -net_name clk_capture_leaf -location [list $x $y]]
+      -buffer_name clk_leaf -net_name clk_leaf -location [list $x $y]]
     set_dont_touch $leaf
   }
-  $inst setDoNotTouch 1
+  $gate setDoNotTouch 1
 }
+
+proc span_of {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre_of [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) \
+    / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Each capture gate drives one level of leaf buffers, so that it sees its edge only about a buffer delay
+# before its flops.
+foreach inst $capture {
+  drive_by_leaves $inst $::env(CLOCK_LEAF_FANOUT)
+}
+
+# A leaf gate whose ten flops spread far drives them through leaf buffers too: one whose flops spanned
+# 92 um reached them with an 87 ps edge at TT, over the 60 ps that clock pins allow.
+set spread_gates 0
+foreach inst $entry {
+  if {[span_of [output_net_of $inst]] > $::env(CLOCK_LEAF_GATE_SPAN)} {
+    drive_by_leaves $inst $::env(CLOCK_LEAF_GATE_FANOUT)
+    incr spread_gates
+  }
+}
+puts "clock trunk: $spread_gates leaf gates drive their flops through leaf buffers"
 
 # The tree builder makes the trees below these nets only, and the trunk above them stays as built here.
 # The leaf gates of the droop windows drive their ten flops directly and are not listed.

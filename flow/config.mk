@@ -59,6 +59,8 @@ export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_BRANCH_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_LEAF_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_LEAF_FANOUT = 28
+export CLOCK_LEAF_GATE_SPAN = 45
+export CLOCK_LEAF_GATE_FANOUT = 5
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE = 9
@@ -66,6 +68,9 @@ export CLOCK_BALANCE_ROUNDS = 16
 export CLOCK_TREE_ARGS = $(CLOCK_TREE_TOOL_ARGS) \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
-# timing repair, in ps
+# timing repair, in ps; slew and capacitance margins in percent, because extraction read slews up to
+# 7% above the global-route estimates
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
