@@ -78,8 +78,8 @@ run-place:
 ROUTE_THREADS := 8
 ORFS_LONG := $(ORFS) NUM_CORES=$(ROUTE_THREADS) CLOCK_TREE_TOOL_ARGS='$(PNR_CLOCK_TREE_ARGS)'
 HANDOFF := $(FLOW_DIR)/handoff
-CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) flow/config.mk flow/layer_rc.tcl flow/clock_trunk.tcl \
-  flow/clock_balance.tcl flow/clock_report.tcl flow/post_cts.tcl flow/export.tcl tools/tools.mk
+CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk flow/layer_rc.tcl flow/clock_trunk.tcl \
+  flow/clock_balance.tcl flow/clock_report.tcl flow/post_cts.tcl flow/shift_hold.tcl flow/export.tcl tools/tools.mk
 
 .PHONY: cts globalroute route finish signoff timing run-cts run-globalroute run-route run-finish
 
@@ -89,6 +89,10 @@ cts: place
 
 run-cts:
 	$(ORFS_LONG) do-4_1_cts do-4_cts
+	HOLD_DB=$(ORFS_RESULTS)/4_cts.odb SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_HOLD_MARGIN=5 HOLD_DONT_USE='$(FLOW_DONT_USE)' \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(PNR_EXE) -exit flow/shift_hold.tcl > $(FLOW_DIR)/shift_hold.log 2>&1 || { tail -20 $(FLOW_DIR)/shift_hold.log; exit 1; }
+	@grep -E '^worst slack' $(FLOW_DIR)/shift_hold.log
 	EXPORT_DB=$(ORFS_RESULTS)/4_cts.odb EXPORT_DEF=$(FLOW_DIR)/cts.def $(EXPORT)
 
 globalroute: cts
