@@ -1,0 +1,136 @@
+Layout runs
+===========
+
+Bourne-AVS is laid out flat from the placed database by ``make cts globalroute route
+finish``, and ``make signoff`` judges the result. The table holds every run of these
+stages that decided something. Slack is in picoseconds from the flow's own timing
+(``make timing``) on global-route estimates. Run 2 is given after the tree, on placement
+estimates, and runs 8 to 10 on the extracted SPEF of the final layout. Setup and TNS are at the
+slow corner (SS), hold at the slow and fast (FF) corners. Overflow counts the
+global-route edges that are short of tracks after the last repair, and DRC counts the
+detailed router's markers. Area is that of the standard cells and macros without fill
+and taps.
+
+Runs 1 to 7 ran on changes that were not yet committed, on top of the commit given. The
+netlist changed under them twice: run 1 had a synthesis at a droop window of 16 (51,986
+cells), runs 2 to 7 the window of 8 (40,689 cells) and run 8 the window of 9 (44,877
+cells). Run 10 took a new synthesis of the same RTL that keeps every instantiated clock
+gate. The choice of the window is recorded in ``window_and_placement.rst``. Run 10 has
+59,963 placed instances (cells and macros, without fill and taps), about 9,700 of them
+hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 12 9 9 12 10 8 12
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold SS / FF
+     - overflow
+     - DRC
+     - area (um2)
+   * - 1
+     - c53057b + tree
+     - global route
+     - +2.2
+     - 0
+     - +27.8 / +10.9
+     - 45
+     - not run
+     - not recorded
+   * - 2
+     - c299b16 + tree
+     - detailed route
+     - -164.6
+     - -275,111
+     - +11.7 / +1.0
+     - 178
+     - 0
+     - 11,123
+   * - 3
+     - ee0432e + tree
+     - detailed route
+     - +13.9
+     - 0
+     - +26.4 / +4.4
+     - 128
+     - 0
+     - not recorded
+   * - 4
+     - ee0432e + tree
+     - detailed route
+     - +9.0
+     - 0
+     - +24.0 / +10.4
+     - 154
+     - 0
+     - not recorded
+   * - 5
+     - ee0432e + tree
+     - detailed route
+     - +12.2
+     - 0
+     - +25.4 / +11.2
+     - 179
+     - 0
+     - not recorded
+   * - 6
+     - ee0432e + tree
+     - detailed route
+     - +10.2
+     - 0
+     - +25.4 / +10.2
+     - 152
+     - 0
+     - not recorded
+   * - 7
+     - ee0432e + tree
+     - detailed route
+     - +23.3
+     - 0
+     - +25.1 / +10.6
+     - 185
+     - 0
+     - not recorded
+   * - 8
+     - 26e37aa
+     - GDS and views
+     - +15.3
+     - 0
+     - +24.2 / +9.8
+     - 71
+     - 0
+     - 11,806
+   * - 9
+     - a6101b8
+     - GDS and views
+     - +14.5
+     - 0
+     - +20.6 / +8.7
+     - 86
+     - 0
+     - 11,894
+   * - 10
+     - d889aad
+     - GDS and views
+     - +14.6
+     - 0
+     - +24.2 / +7.1
+     - 76
+     - 0
+     - 11,831
+
+The records below give the failing figures, the cause and the change that followed.
+
+- ``clock_tree.rst``: runs 1 to 10, the mclk trunk, the gates and the balance of the regions.
+- ``reset_budget.rst``: run 2, the reset inputs' budget after the tree.
+- ``signoff.rst``: the sign-off of runs 8 to 10, with the changes to the supply grid, the
+  slew margins and the shift-mode hold.
+
+.. image:: layout.png
+   :width: 800
+
+The picture shows run 10 with its placed cells, the macros and the clock wires.

@@ -1,0 +1,216 @@
+mclk tree
+=========
+
+The mclk trunk is built by ``flow/clock_trunk.tcl`` before the tree builder runs. A
+``BUFx24_ASAP7_75t_L`` beside the mclk pin drives the trunk, with double width and
+spacing, to the six regional gates at the hub. Beside the gates stand the root buffers of
+the ungated branch, of the capture branch (the eight capture gates) and of the droop
+flops that have no leaf gate. The tree builder makes the trees below the six gate outputs
+and these roots only. ``flow/clock_balance.tcl`` then balances the roots against each
+other with delay buffers behind the gates and in front of the root buffers. Figures are
+late arrivals at SS with the constraints' 5% derate.
+
+First trees
+-----------
+
+With the regional gates as ``ICGx1`` and every gate output listed for the tree builder,
+the droop flops behind the leaf gates came 225 ps after the input region's flops::
+
+    475.22 source latency g_droop[1].u_droop.g_window[5].g_entry[8].entry_q[3]$_DFF_P_/CLK ^
+   -246.65 target latency u_input.pos[156]$_DFF_P_/CLK ^
+
+The builder had given each leaf gate a tree of three levels for its ten flops, and an
+``ICGx1`` without that tree took 170 ps at SS, because the ten flops of a window entry
+lie up to 22 um apart. The capture gates sat at the leaf time of the ungated branch, so
+their flops came 170 ps after it. The builder balanced neither the gates' delay nor the
+listed trees against each other, and its wait for hold (CTS-0957) added up to 65 ps.
+
+The changes: every gate is sized to ``ICGx4_ASAP7_75t_R``; the leaf gates drive their
+ten flops directly and are not listed; each capture gate drives one level of leaf
+buffers, 28 flops each, placed by script; the tree builder gets ``-no_tree_balance`` and
+the LVT buffers; the roots are balanced by script.
+
+Run 1, on an earlier netlist at a window of 16 (51,986 cells), then gave 375 ps of insertion and 96 ps of
+spread, with the leaf gates of the droop windows earliest and their flops latest. Its
+droop root had an extra buffer in front of the leaf-gate tree, which run 2 removed: the
+buffer of the other droop flops hangs on the trunk while the builder works and moves
+behind the droop gate afterwards.
+
+SRAM clock pins
+---------------
+
+In run 3 the builder clocked the SRAMs 45 to 55 ps ahead of their region::
+
+    region      sinks   gate_ps    min_ps   mean_ps    max_ps spread_ps
+    cal           506      52.1     251.4     304.8     307.6      56.1
+    hist          541      52.3     255.5     297.1     300.8      45.3
+
+Run 4 kept the SRAM clock pins out of the trees and hung them on the nearest leaf nets
+afterwards. A pin of these macros loads 25 fF, as much as 40 flops, and the histogram
+SRAMs then came 90 ps late (max 391.9 ps). Run 5 gives each SRAM clock pin a
+``BUFx12f`` of its own beside it, fed from the net above the nearest leaf buffer of its
+region, which brought them within 17 to 30 ps of their region's mean.
+
+Balance on routes
+-----------------
+
+Up to run 6 the roots were balanced on placement estimates. Those made the droop
+leaf-gate tree 26 ps slower than the global routes did, so the other roots, padded to it,
+ended up to 25 ps later than the droop flops at global route. From run 7 every round of
+the balance runs on a fresh global route of the legalized placement. In run 7 the target
+stayed at the first round's figure, while the droop root moved 9 ps as the other roots
+took their buffers, and the spread was 98.9 ps. From run 8 the root that is latest at
+the start takes no delay, and its mean of each round is the target. ``set_wire_rc -clock`` made
+no difference here, because the layout tool prices clock trunks by their routing layers
+(EST-0326).
+
+Leaf gates with spread flops
+----------------------------
+
+Sign-off of run 8 read an 87 ps edge at TT on the ten flops of one leaf gate, against the
+limit of 60 ps::
+
+    slew/func/TT fail 86.853 ps (at most 60),
+      g_droop[4].u_droop.g_window[1].g_entry[1].entry_q[6]$_DFF_P_/CLK; 10 of 11791 pins over
+
+Those ten flops lay 92 um apart. From run 9 a leaf gate whose flops span more than 45 um
+drives them through leaf buffers of five flops each, as the capture gates do with 28;
+14 of the 576 leaf gates qualify.
+
+Run 9
+-----
+
+The final layout (6_final, extracted SPEF, derated late arrivals) gives at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 14 14 14 14
+
+   * - region
+     - sinks
+     - gate (ps)
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - spread (ps)
+   * - input
+     - 384
+     - 60.8
+     - 306.9
+     - 309.7
+     - 312.4
+     - 5.5
+   * - reduction
+     - 2027
+     - 61.1
+     - 309.2
+     - 312.1
+     - 314.6
+     - 5.4
+   * - droop
+     - 7568
+     - 61.1
+     - 223.6
+     - 304.1
+     - 319.9
+     - 96.3
+   * - histogram
+     - 541
+     - 61.3
+     - 293.3
+     - 304.1
+     - 329.5
+     - 36.2
+   * - trace
+     - 94
+     - 61.3
+     - 301.1
+     - 305.4
+     - 312.6
+     - 11.5
+   * - calibration
+     - 506
+     - 60.8
+     - 313.4
+     - 316.6
+     - 331.3
+     - 17.9
+   * - capture
+     - 896
+     - 188.8
+     - 292.6
+     - 306.3
+     - 319.8
+     - 27.2
+   * - ungated
+     - 211
+     - 
+     - 303.0
+     - 305.9
+     - 310.4
+     - 7.5
+   * - all sinks
+     - 12227
+     - 
+     - 223.6
+     - 306.3
+     - 331.3
+     - 107.7
+   * - flops and SRAMs
+     - 11651
+     - 
+     - 292.6
+     - 308.7
+     - 331.3
+     - 38.7
+
+The sinks of a region are its flops, its SRAM clock pins and its leaf gates. The capture
+row counts the capture gates and their flops, and its gate column gives the capture
+gates' arrival. Insertion (331.3 ps) and gate arrival (61.3 ps) meet their limits of 350
+and 110 ps. The spread over all sinks, 107.7 ps, misses the limit of 80 ps only through
+the 576 leaf gates of the droop windows: each sees its edge about 50 ps before its ten
+flops, and their tree spreads them over another 25 to 30 ps. Over the flops and SRAM
+clock pins alone the spread is 38.7 ps. At FF the spread over all sinks is 58.9 ps and
+over the flops and SRAMs 28.6 ps.
+
+Run 10
+------
+
+The project's clock report (``make clock-report``, nominal delays without the derate)
+reads on run 10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - corner
+     - insertion (ps)
+     - spread over sinks (ps)
+     - gate arrival (ps)
+     - leaf gates (ps)
+   * - SS
+     - 326.1
+     - 52.9
+     - 57.6 to 57.8
+     - 211.5 to 252.3
+   * - TT
+     - 244.4
+     - 42.3
+     - 
+     - 
+   * - FF
+     - 199.1
+     - 36.1
+     - 
+     - 
+
+There the sinks are the flops and SRAM clock pins, and the leaf gates are listed apart.
+Of the mclk flops, 90.5% sit behind a regional gate. The latest sinks are the register
+files' clock pins (326 ps against their region's mean of 292 ps, where run 9 had 314 ps),
+so the spread grew from 36.9 ps in run 9 to 52.9 ps. The cause was not traced before the
+sign-off run.
+
+Open: the leaf gates of the droop windows. Their flops would need to lie closer to their
+gate, or the gates' tree to be tighter than the 24 ps that the builder reached even when
+asked for 5 ps (``-max_skew``, tried on the placement of run 7: latency rose by 30 ps and
+the skew stayed).

@@ -1,0 +1,163 @@
+Sign-off of the routed layout
+=============================
+
+The whole sign-off ran once on run 8 (``signoff run signoff/bourne_avs.toml --out
+build/signoff/full -j 8``, 43 minutes). It read the hand-off DEF and GDS and the
+synthesized netlist, and ended::
+
+    SIGNOFF FAIL bourne_avs (not signed off): 23 passed; failed: crossings, ir, drc, clocks,
+    electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup and hold passed in both modes at SS, TT and FF (36 of 36 items), with the worst
+hold at 9.9 ps (functional mode, FF). Equivalence with the synthesized netlist and the
+RTL, the gate-level bench runs, LVS, routing, placement, the grid's connections and the
+power figure passed.
+
+Failing items of run 8
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - item
+     - report line
+     - cause
+   * - ``ir:drop/VSS``, ``ir:drop/VDD``
+     - 7.2937 % (at most 3), 51.1 mV at g_hist[5].u_hist.u_ram.u_macro
+     - the analysis feeds each register file at one point of its M4 pins, and the core
+       grid's single M5 strap over it was up to 2 um away, with one or two cuts
+   * - ``drc:rule/V6.S.1-2-3``, ``drc:rule/M7.W.2``
+     - 732 and 76 markers at the M6 to M9 via stacks
+     - the stack from the M6 straps to M9 left M7 pads 1.58 um wide across M7's direction,
+       and the V6 cuts under them too close
+   * - ``clocks:slew/*/TT``
+     - 86.853 ps (at most 60), 10 of 11791 pins over
+     - one droop window entry's ten flops spread over 92 um behind one leaf gate
+   * - ``electrical:slew/*/SS``
+     - 10 pins over; worst rebuffer7715/A 0.341 ns (at most 0.32)
+     - extraction read the slew of one repaired net 7% above the flow's estimate
+   * - ``crossings:unlisted/func``
+     - 241 crossings with no [[crossing]] entry
+     - the configuration lists no crossing yet
+   * - ``record:run``
+     - runs/signoff.csv has no row for bourne_avs
+     - no run has been recorded
+
+Changes for run 9
+-----------------
+
+- The grid gets M7 straps (0.544 um wide, 10.8 um pitch) joined to M6 with cuts at a
+  0.078 um pitch and to M8 and M9 at 0.114 um, in place of the stack from M6 to M9. The
+  SRAMs get their own M5 straps (0.216 um wide, 1.536 um pitch) with no halo, so that the
+  row just above the register files keeps its straps.
+- A leaf gate whose flops span over 45 um drives them through leaf buffers.
+- Repair keeps 15% slew and 10% capacitance margin.
+
+The flow's own drop analysis of the changed grid (VDD at 0.7 V, default activity) went
+from 5.7% to 2.7% for VDD and to 2.8% for VSS. A first try with the SRAM straps and the
+default halo of 2 um cut the rows above the register files off their straps, and VSS
+dropped 26%.
+
+Run 9
+-----
+
+The groups timing, layout and decks ran again on run 9 (``--only timing,layout,decks``).
+DRC, the clocks' slew and the electrical checks passed, and two items failed::
+
+    FAIL  ir     drop/VDD: 3.2403 % (at most 3), 22.7 mV at g_hist[4].u_hist.u_ram.u_macro
+                 drop/VSS: 3.0073 % (at most 3), 21.1 mV at g_hist[1].u_hist.u_ram.u_macro
+    FAIL  slack  hold/shift/FF: -0.0004 ns, mclk_rst_n to u_hub.mclk_delay_q[0]$_DFF_P_/D
+
+The drop still sat at the register files, now in the cuts and the M5 and M6 wires
+between their feed point and the M7 straps. The hold miss is a path that only the shift
+mode times: the reset inputs have no hold check in the functional mode, in which the
+flow repairs, and run 8 had passed the same kind of path by 0.2 ps.
+
+Changes for run 10:
+
+- The SRAM grid gets M5 straps 0.312 um wide on either side of the register file's middle,
+  and M6 straps at a 2.7 um pitch joined to the M7 straps.
+- After the tree, hold is repaired in the shift mode at both corners with a margin of
+  5 ps, adding cells only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - run 8
+     - run 9
+     - run 10
+   * - drop VDD, sign-off (%)
+     - 6.33
+     - 3.24
+     - 2.79
+   * - drop VSS, sign-off (%)
+     - 7.29
+     - 3.01
+     - 2.48
+   * - drop VDD / VSS, flow's analysis (%)
+     - not run
+     - 2.69 / 2.76
+     - 2.25 / 2.12
+   * - DRC markers beyond stock
+     - 808
+     - 0
+     - 0
+   * - clock pins over 60 ps at TT
+     - 10
+     - 0
+     - 0
+   * - worst hold in shift mode at FF (ps)
+     - +0.2
+     - -0.4
+     - +3.0
+
+Run 10
+------
+
+Run 10 took a new synthesis (the synthesis now keeps every instantiated clock gate) and
+the configuration's new list of crossings, so the whole sign-off ran again, with
+``--record`` (65 minutes; ``runs/signoff.csv`` holds its figures)::
+
+    SIGNOFF FAIL bourne_avs (not signed off): 26 passed; failed: gatesim, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - run 10
+   * - setup slack, SS / TT / FF (ps)
+     - +20.2 / +157.4 / +231.1
+   * - hold slack, SS / TT / FF (ps)
+     - +24.9 / +17.7 / +3.0
+   * - drop VDD / VSS (%)
+     - 2.79 / 2.48
+   * - DRC markers beyond stock, router markers
+     - 0, 0
+   * - clock latency, skew at port registers (ps)
+     - 279, 35
+   * - clock pin slew at TT (ps)
+     - 42.7
+   * - placed cells, utilization
+     - 59,952, 60.9%
+   * - power in the workload (mW)
+     - 99.6
+
+Two checks fail, and both stand in ``signoff/pending``:
+
+- ``electrical``: 22 pins at SS read a slew of up to 349 ps against 320 ps. They are the
+  loads of one ``INVx1`` that timing repair strung in at global route. A repair of slew and
+  capacitance after that repair, tried at global route, found nothing to mend, because the
+  global-route estimate of that net stays under the limit with 15% margin. Extraction reads
+  it 28% higher. A repair on the extracted wires after detailed routing is not in the flow.
+- ``gatesim``: all twelve runs of the bench fail on the final netlist from the first
+  random start, with a PMC request word at edge 0 that the model does not expect. The
+  synthesized netlist passes the same runs. In run 8 the final netlist passed, on the
+  earlier bench and synthesis. The cause was not traced.
+
+Not checked here: the drop analysis with the chip's bumps as sources (the analysis feeds
+each net over its M9 pins), and timing at the chip level.
