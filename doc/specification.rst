@@ -683,14 +683,32 @@ Signals use M1 to M7. The supply grid is built from these layers.
      - 0.288
      - 5.4
      - horizontal straps
+   * - M7
+     - 0.544
+     - 10.8
+     - vertical straps between M6 and M8
    * - M8, M9
      - 1.6
      - 16.0
      - upper straps, the M9 straps being the block's supply pins
+   * - M5 over the SRAMs
+     - 0.312
+     - 1.536
+     - a VDD and a VSS strap on either side of each register file's middle
+   * - M6 over the SRAMs
+     - 0.288
+     - 2.7
+     - horizontal straps joined to the M7 straps
 
-M8 and M9 carry nothing else. The macros bring VDD and VSS out as M4 stripes across
-their full width. A register file is 6.08 um wide, so the M5 pitch must stay below
-6.08 um to put a VDD and a VSS strap over every register file, and 5.4 um does.
+M8 and M9 carry nothing else. Every pair of layers is joined where they cross, with
+cuts at a pitch of 0.078 um between M6 and M7 and 0.114 um above, because the kit's
+default via arrays break the cut spacing rules there. A stack of vias from M6 straight
+to M9 would leave M7 pads wider than M7 allows across its direction, so M7 carries
+straps of its own. The macros bring VDD and VSS out as M4 stripes across their full
+width. A register file is 6.08 um wide, so the M5 pitch must stay below 6.08 um to put
+a VDD and a VSS strap over every register file, and 5.4 um does. The drop analysis
+feeds each SRAM at one point in the middle of its M4 pins, so the SRAM straps stand on
+either side of that point. With the core straps alone a register file dropped 7.3%.
 
 For the IR analysis the macros draw 3 mW (``fakeram_256x64``), 2 mW
 (``fakeram7_256x32``) and 1.5 mW (``fakeregfile_32x46``), 20 mW in all, and the

@@ -313,8 +313,8 @@ foreach net_name {VDD VSS} {
   }
 }
 set strap_layers [lsort [array names layers]]
-if {$strap_layers ne {M1 M2 M5 M6 M8 M9}} {
-  fail "supply straps on $strap_layers, not M1 M2 M5 M6 M8 M9"
+if {$strap_layers ne {M1 M2 M5 M6 M7 M8 M9}} {
+  fail "supply straps on $strap_layers, not M1 M2 M5 M6 M7 M8 M9"
 } else {
   pass "supply straps on $strap_layers"
 }
