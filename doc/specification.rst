@@ -92,7 +92,8 @@ Units and pipeline
 The SRAMs, clock gates and synchronizers sit behind the wrappers ``hist_ram``,
 ``trace_ram``, ``cal_ram``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``. Each
 SRAM wrapper holds its macro as ``u_macro``, and each ``clock_gate`` holds one
-``ICGx1_ASAP7_75t_R`` as ``u_icg``. The flow scripts find all of these by query.
+``ICGx1_ASAP7_75t_R`` as ``u_icg``, which the clock tree step sizes up to
+``ICGx4_ASAP7_75t_R``. The flow scripts find all of these by query.
 
 Pipeline
 ~~~~~~~~
@@ -420,15 +421,24 @@ BUFx24 takes about 39 ps into 34 fF, and the route (1.16 kOhm and 17.2 fF with t
 kit's M6 values) adds 29 ps by the Elmore sum. That gives 109 ps against 110 ps, too
 close to rely on. The trunk route is therefore drawn at double width, which halves
 its resistance and, with about a quarter more capacitance, brings the arrival to
-about 97 ps (estimate). No buffer is placed at the hub, because one would add about
-30 ps. The clock report gives the real figure.
+about 97 ps (estimate).
+
+As built, the hub also holds the root buffers of the ungated branch, of the capture
+gates and of the droop region's direct sinks, and every gate is sized to
+``ICGx4_ASAP7_75t_R``. The regions are balanced against each other at their roots
+with delay buffers. The clock report of the routed layout gives 57.8 ps of gate
+arrival, 326.1 ps of insertion and 52.9 ps of skew over the flops and SRAM clock
+pins at SS. The window entry gates see their edge about 50 ps before their flops,
+and are not counted as sinks.
 
 Gated share and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Of about 16,800 mclk flops, the 896 capture flops (5.3%) sit behind the capture
-gates and about 150 (under 1%) on the ungated branch. The rest, about 94%, sit
-behind a regional gate (estimate, target at least 90%). With valids low and the ring
+At the planned window of 16, of about 16,800 mclk flops, the 896 capture flops
+(5.3%) would sit behind the capture gates and about 150 (under 1%) on the ungated
+branch, about 94% behind a regional gate. As built at a window of 9 there are
+11,632 mclk flops, of which 896 are capture flops and 211 are on the ungated
+branch, so 10,525 (90.5%) sit behind a regional gate (target at least 90%). With valids low and the ring
 quiet, the last valid code closes the capture gate after edge 2 and the last
 regional gate after edge 7. Only the trunk, the ungated branch, the loop tick (one
 edge in ``2^P`` for the reduction and loop regions) and leakage then draw power.
