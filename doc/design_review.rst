@@ -188,3 +188,43 @@ Items found to hold
 
 The static IR drop was not recomputed in review, because it depends on the
 workload's cell power. The sign-off run measures it.
+
+Found by the runs
+-----------------
+
+These faults of the plan were not found in review but by the first synthesis, the
+clock report and the sign-off run. Each was fixed in the design as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 34 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - At a window of 16 without entry clock gates, synthesis gave 72,743 cells,
+       with a hold multiplexer on each window bit and an inverter behind most
+       flops (ASAP7's scan flops have only an inverted output).
+     - medium
+     - Each window entry gets its own clock gate, and the window is set by the
+       measured count.
+     - first synthesis
+   * - At a window of 8, the size nearest 50,000 placed instances, only 89.8% of
+       the mclk flops sat behind a regional gate, because the capture rank and the
+       ungated branch do not scale with the window.
+     - high
+     - The window is built as 9 (90.5%).
+     - clock report
+   * - The three reset inputs took their input delay from the tree's mean
+       arrival while their bound ignores clock latency, so ``mclk_rst_n`` missed
+       by 164 ps after the tree.
+     - medium
+     - Their delay counts from the clock edge.
+     - sign-off run
+   * - The grid's stacked vias from M6 to M9 broke V6 spacing and M7 width, and
+       one M5 strap over each register file left 7.3% of drop.
+     - high
+     - M7 straps with spaced cuts, and dense M5 and M6 straps over the SRAMs
+       (2.8% at the routed layout).
+     - sign-off run
