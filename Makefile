@@ -81,7 +81,7 @@ HANDOFF := $(FLOW_DIR)/handoff
 CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk flow/layer_rc.tcl flow/clock_trunk.tcl \
   flow/clock_balance.tcl flow/clock_report.tcl flow/post_cts.tcl flow/shift_hold.tcl flow/export.tcl tools/tools.mk
 
-.PHONY: cts globalroute route finish signoff timing run-cts run-globalroute run-route run-finish
+.PHONY: cts globalroute route eco finish signoff timing run-cts run-globalroute run-route run-eco run-finish
 
 cts: place
 	$(STAGE) $(STAMPS)/cts $(addprefix -i ,$(CTS_INPUTS)) \
@@ -111,8 +111,27 @@ run-route:
 	$(ORFS_LONG) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	EXPORT_DB=$(ORFS_RESULTS)/5_route.odb EXPORT_DEF=$(FLOW_DIR)/route.def $(EXPORT)
 
-finish: route
-	$(STAGE) $(STAMPS)/finish -i $(ORFS_RESULTS)/5_route.odb -i flow/config.mk -i flow/views.tcl -i flow/mode_sdc.tcl \
+# repair on the extracted parasitics of the routed layout
+flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+ECO_INPUTS := $(ORFS_RESULTS)/5_route.odb $(FUNC_SDC) flow/config.mk flow/layer_rc.tcl flow/eco.tcl flow/export.tcl tools/tools.mk
+
+eco: route
+	$(STAGE) $(STAMPS)/eco $(addprefix -i ,$(ECO_INPUTS)) \
+	  -o $(ORFS_RESULTS)/5_4_eco.odb -o $(FLOW_DIR)/eco.def -- $(MAKE) --no-print-directory run-eco
+
+run-eco:
+	ECO_DB=$(ORFS_RESULTS)/5_route.odb ECO_DB_OUT=$(ORFS_RESULTS)/5_4_eco.odb ECO_REPORTS=$(FLOW_DIR)/eco \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" FUNC_SDC_FILE=$(FUNC_SDC) ECO_DONT_USE='$(FLOW_DONT_USE)' \
+	  LAYER_PARASITICS_FILE=flow/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  SLEW_MARGIN=$(call flow_setting,SLEW_MARGIN) CAP_MARGIN=$(call flow_setting,CAP_MARGIN) \
+	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+	  $(PNR_EXE) -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+	@grep -E '^(before|after|changed|rerouted|worst slack)' $(FLOW_DIR)/eco.log
+	EXPORT_DB=$(ORFS_RESULTS)/5_4_eco.odb EXPORT_DEF=$(FLOW_DIR)/eco.def $(EXPORT)
+
+finish: eco
+	$(STAGE) $(STAMPS)/finish -i $(ORFS_RESULTS)/5_4_eco.odb -i flow/config.mk -i flow/views.tcl -i flow/mode_sdc.tcl \
 	  -i $(FUNC_SDC) -i $(SHIFT_SDC) -i flow/picture.tcl \
 	  -o $(HANDOFF)/bourne_avs.gds -o $(HANDOFF)/bourne_avs.def -o $(HANDOFF)/bourne_avs.v \
 	  -o $(HANDOFF)/bourne_avs.spef -o $(HANDOFF)/bourne_avs.lef -o $(HANDOFF)/bourne_avs_slow.lib \
@@ -120,7 +139,8 @@ finish: route
 	  -o $(FLOW_DIR)/layout.png -- $(MAKE) --no-print-directory run-finish
 
 run-finish:
-	$(ORFS_LONG) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(ORFS_RESULTS)/5_4_eco.odb $(ORFS_RESULTS)/6_1_fill.odb
+	$(ORFS_LONG) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS_LONG) do-gds
 	mkdir -p $(HANDOFF)
 	cp $(ORFS_RESULTS)/6_final.gds $(HANDOFF)/bourne_avs.gds

@@ -1,0 +1,124 @@
+define_corners slow fast
+foreach library $::env(SLOW_LIBS) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIBS) {
+  read_liberty -corner fast $library
+}
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set_dont_use $::env(ECO_DONT_USE)
+
+# extracted parasitics
+set report_dir $::env(ECO_REPORTS)
+file mkdir $report_dir
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $report_dir/routed.spef
+read_spef $report_dir/routed.spef
+
+# Sign-off checks slew and load on nets that case analysis holds constant, which the flow's timer
+# leaves out, so the electrical checks and repair run with the test ports free.
+set test_ports [get_ports {scan_mode scan_en}]
+unset_case_analysis $test_ports
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_before.rpt
+puts "before: slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]\
+ fanout [sta::max_fanout_violation_count]"
+
+# fill and masters before the edits
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    dict set fillers [$master getName] 1
+  }
+}
+set fillers [dict keys $fillers]
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 $test_ports
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  repair_timing -setup_margin 0 -hold_margin 0
+}
+
+# changed cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "changed cells: [llength $changed]"
+
+# every other cell stays put
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# wires of touched nets
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "rerouted nets: [dict size $touched]"
+
+# route
+global_route -end_incremental
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+filler_placement $fillers
+global_connect
+check_placement
+
+# check on the new wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $report_dir/eco.spef
+read_spef $report_dir/eco.spef
+unset_case_analysis $test_ports
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_after.rpt
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]\
+  + [sta::max_fanout_violation_count]}]
+puts "after: slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]\
+ fanout [sta::max_fanout_violation_count]"
+set_case_analysis 0 $test_ports
+report_worst_slack -max
+report_worst_slack -min
+if {$misses > 0} {
+  error "eco: $misses electrical violations remain"
+}
+
+write_db $::env(ECO_DB_OUT)
