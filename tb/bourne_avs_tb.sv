@@ -379,26 +379,32 @@ module bourne_avs_tb;
     longint edge_next;
     bit closed_mclk;
     bit closed_pmc;
+    bit port_live;
     valid_now = pmc_req_valid;
     data_now = pmc_req_data;
     volt_ready_now = pmc_volt_ready;
     edge_next = pcycle + 1;
 
-    if (pcycle >= 8 && ($isunknown(valid_now) || $isunknown(volt_ready_now))) begin
+    // the port may show anything from a random start until the first pmc and mclk resets have acted
+    port_live = model != null && pcycle >= 8;
+
+    if (port_live && ($isunknown(valid_now) || $isunknown(volt_ready_now))) begin
       fail($sformatf("pmc_req_valid %b or pmc_volt_ready %b unknown at pmc edge %0d", valid_now, volt_ready_now, edge_next));
     end
 
     // ports closed while the logic behind them is in reset
     closed_mclk = mclk_fall_p >= 0 && edge_next >= mclk_fall_p + 3 && mclk_logic_in_reset();
     closed_pmc = pmc_fall_p >= 0 && edge_next >= pmc_fall_p + 3 && (pmc_rise_p < pmc_fall_p || edge_next <= pmc_rise_p + 6);
-    if (pcycle >= 8 && (closed_mclk || closed_pmc)) closed_checks++;
-    if (pcycle >= 8 && (closed_mclk || closed_pmc) && (valid_now !== 1'b0 || volt_ready_now !== 1'b0)) begin
+    if (port_live && (closed_mclk || closed_pmc)) closed_checks++;
+    if (port_live && (closed_mclk || closed_pmc) && (valid_now !== 1'b0 || volt_ready_now !== 1'b0)) begin
       fail($sformatf("pmc port open during a reset: pmc_req_valid %b pmc_volt_ready %b at pmc edge %0d (%s reset)",
                      valid_now, volt_ready_now, edge_next, closed_mclk ? "mclk" : "pmc"));
     end
 
     // request channel
-    if (valid_now === 1'b1) begin
+    if (!port_live) begin
+      request_active = 0;
+    end else if (valid_now === 1'b1) begin
       if (!request_active) begin
         event_t value;
         request_active = 1;
@@ -431,7 +437,7 @@ module bourne_avs_tb;
       end
     endcase
     pmc_req_ready <= ready_next;
-    if (valid_now === 1'b1 && ready_next) begin
+    if (port_live && valid_now === 1'b1 && ready_next) begin
       event_t value;
       value.kind = EV_ACK;
       value.t_lo = mcycle + 1;
@@ -446,7 +452,7 @@ module bourne_avs_tb;
     if (volt_queue.size() > 0) begin
       pmc_volt_valid <= 1'b1;
       pmc_volt_code <= volt_queue[0][7:0];
-      if (volt_ready_now === 1'b1) begin
+      if (port_live && volt_ready_now === 1'b1) begin
         event_t value;
         value.kind = EV_VOLT;
         value.t_lo = mcycle + 1;
@@ -503,13 +509,15 @@ module bourne_avs_tb;
     logic [7:0] in_data;
     longint edge_next;
     bit closed;
+    bit port_live;
     out_valid = ring_out_valid;
     out_data = ring_out_data;
     in_valid = ring_in_valid;
     in_data = ring_in_data;
     edge_next = rcycle + 1;
+    port_live = model != null && rcycle >= 6;
 
-    if (rcycle >= 6 && $isunknown(out_valid)) begin
+    if (port_live && $isunknown(out_valid)) begin
       fail($sformatf("ring_out_valid unknown at ring edge %0d", edge_next));
     end
 
@@ -524,9 +532,12 @@ module bourne_avs_tb;
 
     // output seen at the coming edge
     closed = ring_fall_r >= 0 && rcycle >= ring_fall_r + 2 && (ring_rise_r < ring_fall_r || rcycle < ring_rise_r + 4);
-    if (closed) begin
-      if (rcycle >= 6) closed_checks++;
-      if (rcycle >= 6 && out_valid !== 1'b0) begin
+    if (!port_live) begin
+      forward_expected = 0;
+      response_count = 0;
+    end else if (closed) begin
+      closed_checks++;
+      if (out_valid !== 1'b0) begin
         fail($sformatf("ring_out_valid high at ring edge %0d while the ring logic is in reset", edge_next));
       end
       forward_expected = 0;
@@ -579,7 +590,7 @@ module bourne_avs_tb;
         response_count = 0;
       end
     end
-    previous_out_valid = (out_valid === 1'b1);
+    previous_out_valid = port_live && out_valid === 1'b1;
 
     // bytes driven now are taken at the coming edge and leave one edge later
     forward_next = 0;
