@@ -1,11 +1,11 @@
 Layout runs
 ===========
 
-Bourne-AVS is laid out flat from the placed database by ``make cts globalroute route
+Bourne-AVS is laid out flat from the placed database by ``make cts globalroute route eco
 finish``, and ``make signoff`` judges the result. The table holds every run of these
 stages that decided something. Slack is in picoseconds from the flow's own timing
 (``make timing``) on global-route estimates. Run 2 is given after the tree, on placement
-estimates, and runs 8 to 10 on the extracted SPEF of the final layout. Setup and TNS are at the
+estimates, and runs 8 to 11 on the extracted SPEF of the final layout. Setup and TNS are at the
 slow corner (SS), hold at the slow and fast (FF) corners. Overflow counts the
 global-route edges that are short of tracks after the last repair, and DRC counts the
 detailed router's markers. Area is that of the standard cells and macros without fill
@@ -17,7 +17,7 @@ cells), runs 2 to 7 the window of 8 (40,689 cells) and run 8 the window of 9 (44
 cells). Run 10 took a new synthesis of the same RTL that keeps every instantiated clock
 gate. The choice of the window is recorded in ``window_and_placement.rst``. Run 10 has
 59,963 placed instances (cells and macros, without fill and taps), about 9,700 of them
-hold buffers.
+hold buffers. Run 11 is run 10 with the repair stage ``eco`` between routing and finish.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +122,15 @@ hold buffers.
      - 76
      - 0
      - 11,831
+   * - 11
+     - dababec
+     - GDS and views
+     - +14.6
+     - 0
+     - +24.2 / +7.1
+     - 76
+     - 0
+     - 11,831
 
 The records below give the failing figures, the cause and the change that followed.
 
@@ -129,6 +138,7 @@ The records below give the failing figures, the cause and the change that follow
 - ``reset_budget.rst``: run 2, the reset inputs' budget after the tree.
 - ``signoff.rst``: the sign-off of runs 8 to 10, with the changes to the supply grid, the
   slew margins and the shift-mode hold.
+- ``eco.rst``: run 11, the repair of the routed layout on its extracted parasitics.
 
 .. image:: layout.png
    :width: 800

@@ -78,7 +78,7 @@ with the RTL).
 | command | result |
 |---|---|
 | `make synth`, `make place` | synthesis and placement under `build/flow/` |
-| `make cts`, `make route`, `make finish` | clock tree, routing, GDS and hand-off views |
+| `make cts`, `make route`, `make eco`, `make finish` | clock tree, routing, repair on the extracted parasitics, GDS and hand-off views |
 | `make signoff` | the full sign-off run on the final layout |
 | `make project-checks` | the project's own checks: clock report, idle power, SLVT share, scan shift, reset X check, layout check |
 
