@@ -79,12 +79,13 @@ Figures after
      - 59,966
 
 The sign-off of run 11 (``--only slack,electrical,clocks,routing,placement``) passed slack (36 of
-36 items), routing (0 violations, 0 opens) and placement. Electrical passed every slew and load
-item; it failed only because the two pending rows of the slew items no longer met a failure, and
-those rows are removed. The clocks check of this run had not finished when the record was
-written::
+36 items), clocks (22 of 22), routing (0 violations, 0 opens) and placement. Electrical passed
+every slew and load item. It failed only because the two pending rows of the slew items no longer
+met a failure, and those rows are removed::
 
     fail pending/slew/func/SS: nothing fails under the pending row bourne_avs:electrical:slew/func/SS: remove the row
+
+Electrical was not run again after the rows were removed.
 
 ``make layout-check`` and ``make clock-report`` pass on the new hand-off views, with the clock
 figures of run 10.
