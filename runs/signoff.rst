@@ -161,3 +161,22 @@ Two checks fail, and both stand in ``signoff/pending``:
 
 Not checked here: the drop analysis with the chip's bumps as sources (the analysis feeds
 each net over its M9 pins), and timing at the chip level.
+
+Run 11
+------
+
+Both items were then mended: the routed layout gets a repair on its extracted
+parasitics (``runs/eco.rst``), and the bench judges the PMC and ring ports only once
+the first resets have acted on them, since from a random start the routed netlist
+showed a request at the PMC port at edges 0 and 1, before any reset had closed it.
+The whole sign-off ran again on run 11 (``signoff run signoff/bourne_avs.toml --out
+build/signoff/final2 -j 8 --record``, 65 minutes) and ended::
+
+    SIGNOFF FAIL bourne_avs (not signed off): 27 passed; failed: gatesim; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
+
+All 96 gate-level runs passed (twelve runs on each netlist, from three random starts and
+from all ones). The gatesim items failed only with "nothing fails under the pending row
+... remove the row" for the twelve rows of the routed netlist, which were then removed.
+Slew is at most 0.240 ns at SS, setup +20.2 ps at SS, hold +3.0 ps at FF, drop 2.79%,
+no DRC marker beyond stock. No whole run has been made since the rows were removed.
