@@ -92,3 +92,8 @@ max = 80
 [[goal]]
 figure = "macro_area_um2"
 min = 2572
+
+# outline frozen with the RTL: 2:1 rectangle at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20068
