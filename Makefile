@@ -215,7 +215,7 @@ clean-flow:
 # continuous integration: the README's test command
 .PHONY: ci
 ci:
-	signoff run signoff/bourne_avs.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/bourne_avs.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	THREADS=8 bash .ci/flow_check.sh
 
 # project checks beside sign-off

@@ -1,5 +1,4 @@
-# Size the outline from the netlist before the floorplan is made. Flops are counted with the area of
-# their scan twins, which replace them right after the floorplan.
+# the netlist's area, flops at their scan twins' area, which replace them right after the floorplan
 set database [ord::get_db]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -20,28 +19,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization $::env(CORE_UTILIZATION_TARGET)
-set aspect $::env(CORE_ASPECT)
-foreach library [$database getLibs] {
-  set site [$library findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set site_width [expr {double([$site getWidth]) / $units}]
-set row_height [expr {double([$site getHeight]) / $units}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
-
-# die edge to core: room for the pins and the power straps' ends
-set margin [expr {4 * $row_height}]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+# The outline is frozen with the RTL. It was sized once from the netlist of the window of 9: 7,934.0 um2
+# of cells (flops at their scan twins' area) and 2,572.8 um2 of macros at 54% give 19,457 um2 of core.
+# In a 2:1 rectangle that rounds to 365 rows of 0.27 um by 3,650 sites of 0.054 um (19,424 um2). Four rows of margin on
+# every side leave room for the pins and the ends of the power straps.
+set ::env(CORE_AREA) "1.080 1.080 198.180 99.630"
+set ::env(DIE_AREA) "0 0 199.260 100.710"
+lassign $::env(CORE_AREA) x0 y0 x1 y1
+set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um at %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  $cell_area $macro_area [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # the clock gates are placed by script and keep their cells through every repair
 foreach inst [$block getInsts] {

@@ -60,6 +60,14 @@ set core_y1 [microns [$core yMax]]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 set aspect [expr {$core_width / $core_height}]
+set die [$block getDieArea]
+set outline [format "die %.3f %.3f %.3f %.3f core %.3f %.3f %.3f %.3f" \
+  [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]] $core_x0 $core_y0 $core_x1 $core_y1]
+if {$outline ne "die 0.000 0.000 199.260 100.710 core 1.080 1.080 198.180 99.630"} {
+  fail "outline moved: $outline"
+} else {
+  pass $outline
+}
 if {abs($aspect - 2.0) > 0.01} {
   fail [format "core is %.3f x %.3f um, aspect %.4f" $core_width $core_height $aspect]
 } else {
