@@ -13,8 +13,13 @@ STAGE := scripts/run_stage.sh
 FUNC_SDC := constraints/bourne_avs_func.sdc
 SHIFT_SDC := constraints/bourne_avs_shift.sdc
 
+# the cell lists go into the stages' commands, so that a change to them reruns the stages
 # DFFHQx4 has no scan twin. The platform sets this list, so it goes on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+# From the clock tree on, hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
+# platform's *xp* pattern bars with the weak logic cells. One HB4xp67 delays as much as three BUFx2.
+REPAIR_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -47,7 +52,7 @@ run-synth:
 
 floorplan: synth
 	$(STAGE) $(STAMPS)/floorplan $(addprefix -i ,$(FLOORPLAN_INPUTS)) \
-	  -o $(ORFS_RESULTS)/2_floorplan.odb -o $(FLOW_DIR)/floorplan.def -- $(MAKE) --no-print-directory run-floorplan
+	  -o $(ORFS_RESULTS)/2_floorplan.odb -o $(FLOW_DIR)/floorplan.def -- $(MAKE) --no-print-directory run-floorplan FLOW_DONT_USE='$(FLOW_DONT_USE)'
 
 run-floorplan:
 	mkdir -p $(ORFS_RESULTS)
@@ -59,7 +64,7 @@ run-floorplan:
 globalplace: floorplan
 	$(STAGE) $(STAMPS)/globalplace $(addprefix -i ,$(PLACE_INPUTS)) \
 	  -o $(ORFS_RESULTS)/3_3_place_gp.odb -o $(FLOW_DIR)/globalplace.def -o $(FLOW_DIR)/globalplace.v -- \
-	  $(MAKE) --no-print-directory run-globalplace
+	  $(MAKE) --no-print-directory run-globalplace FLOW_DONT_USE='$(FLOW_DONT_USE)'
 
 run-globalplace:
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -68,7 +73,7 @@ run-globalplace:
 place: globalplace
 	$(STAGE) $(STAMPS)/place -i $(ORFS_RESULTS)/3_3_place_gp.odb -i flow/config.mk -i flow/export.tcl \
 	  -o $(ORFS_RESULTS)/3_place.odb -o $(FLOW_DIR)/placed.def -o $(FLOW_DIR)/placed.v -- \
-	  $(MAKE) --no-print-directory run-place
+	  $(MAKE) --no-print-directory run-place FLOW_DONT_USE='$(FLOW_DONT_USE)'
 
 run-place:
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -76,20 +81,21 @@ run-place:
 
 # The long stages run on a fixed thread count, so that their results repeat.
 ROUTE_THREADS := 8
-ORFS_LONG := $(ORFS) NUM_CORES=$(ROUTE_THREADS) CLOCK_TREE_TOOL_ARGS='$(PNR_CLOCK_TREE_ARGS)'
+ORFS_LONG := $(ORFS) NUM_CORES=$(ROUTE_THREADS) CLOCK_TREE_TOOL_ARGS='$(PNR_CLOCK_TREE_ARGS)' \
+  DONT_USE_CELLS='$(REPAIR_DONT_USE)'
 HANDOFF := $(FLOW_DIR)/handoff
 CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk flow/layer_rc.tcl flow/clock_trunk.tcl \
-  flow/clock_balance.tcl flow/clock_report.tcl flow/post_cts.tcl flow/shift_hold.tcl flow/export.tcl tools/tools.mk
+  flow/clock_balance.tcl flow/clock_report.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/shift_hold.tcl flow/export.tcl tools/tools.mk
 
 .PHONY: cts globalroute route eco finish signoff timing run-cts run-globalroute run-route run-eco run-finish
 
 cts: place
 	$(STAGE) $(STAMPS)/cts $(addprefix -i ,$(CTS_INPUTS)) \
-	  -o $(ORFS_RESULTS)/4_cts.odb -o $(FLOW_DIR)/cts.def -- $(MAKE) --no-print-directory run-cts
+	  -o $(ORFS_RESULTS)/4_cts.odb -o $(FLOW_DIR)/cts.def -o $(SCAN_RECORD) -- $(MAKE) --no-print-directory run-cts REPAIR_DONT_USE='$(REPAIR_DONT_USE)'
 
 run-cts:
 	$(ORFS_LONG) do-4_1_cts do-4_cts
-	HOLD_DB=$(ORFS_RESULTS)/4_cts.odb SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_HOLD_MARGIN=5 HOLD_DONT_USE='$(FLOW_DONT_USE)' \
+	HOLD_DB=$(ORFS_RESULTS)/4_cts.odb SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_HOLD_MARGIN=5 HOLD_DONT_USE='$(REPAIR_DONT_USE)' \
 	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(PNR_EXE) -exit flow/shift_hold.tcl > $(FLOW_DIR)/shift_hold.log 2>&1 || { tail -20 $(FLOW_DIR)/shift_hold.log; exit 1; }
 	@grep -E '^worst slack' $(FLOW_DIR)/shift_hold.log
@@ -97,7 +103,7 @@ run-cts:
 
 globalroute: cts
 	$(STAGE) $(STAMPS)/globalroute -i $(ORFS_RESULTS)/4_cts.odb -i flow/config.mk -i flow/export.tcl \
-	  -o $(ORFS_RESULTS)/5_1_grt.odb -o $(FLOW_DIR)/globalroute.def -- $(MAKE) --no-print-directory run-globalroute
+	  -o $(ORFS_RESULTS)/5_1_grt.odb -o $(FLOW_DIR)/globalroute.def -- $(MAKE) --no-print-directory run-globalroute REPAIR_DONT_USE='$(REPAIR_DONT_USE)'
 
 run-globalroute:
 	$(ORFS_LONG) do-5_1_grt
@@ -105,7 +111,7 @@ run-globalroute:
 
 route: globalroute
 	$(STAGE) $(STAMPS)/route -i $(ORFS_RESULTS)/5_1_grt.odb -i flow/config.mk -i flow/export.tcl \
-	  -o $(ORFS_RESULTS)/5_route.odb -o $(FLOW_DIR)/route.def -- $(MAKE) --no-print-directory run-route
+	  -o $(ORFS_RESULTS)/5_route.odb -o $(FLOW_DIR)/route.def -- $(MAKE) --no-print-directory run-route REPAIR_DONT_USE='$(REPAIR_DONT_USE)'
 
 run-route:
 	$(ORFS_LONG) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -117,11 +123,11 @@ ECO_INPUTS := $(ORFS_RESULTS)/5_route.odb $(FUNC_SDC) flow/config.mk flow/layer_
 
 eco: route
 	$(STAGE) $(STAMPS)/eco $(addprefix -i ,$(ECO_INPUTS)) \
-	  -o $(ORFS_RESULTS)/5_4_eco.odb -o $(FLOW_DIR)/eco.def -- $(MAKE) --no-print-directory run-eco
+	  -o $(ORFS_RESULTS)/5_4_eco.odb -o $(FLOW_DIR)/eco.def -- $(MAKE) --no-print-directory run-eco REPAIR_DONT_USE='$(REPAIR_DONT_USE)'
 
 run-eco:
 	ECO_DB=$(ORFS_RESULTS)/5_route.odb ECO_DB_OUT=$(ORFS_RESULTS)/5_4_eco.odb ECO_REPORTS=$(FLOW_DIR)/eco \
-	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" FUNC_SDC_FILE=$(FUNC_SDC) ECO_DONT_USE='$(FLOW_DONT_USE)' \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" FUNC_SDC_FILE=$(FUNC_SDC) ECO_DONT_USE='$(REPAIR_DONT_USE)' \
 	  LAYER_PARASITICS_FILE=flow/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  SLEW_MARGIN=$(call flow_setting,SLEW_MARGIN) CAP_MARGIN=$(call flow_setting,CAP_MARGIN) \
 	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
@@ -136,7 +142,7 @@ finish: eco
 	  -o $(HANDOFF)/bourne_avs.gds -o $(HANDOFF)/bourne_avs.def -o $(HANDOFF)/bourne_avs.v \
 	  -o $(HANDOFF)/bourne_avs.spef -o $(HANDOFF)/bourne_avs.lef -o $(HANDOFF)/bourne_avs_slow.lib \
 	  -o $(HANDOFF)/bourne_avs_fast.lib -o $(HANDOFF)/bourne_avs_func.sdc -o $(HANDOFF)/bourne_avs_shift.sdc \
-	  -o $(FLOW_DIR)/layout.png -- $(MAKE) --no-print-directory run-finish
+	  -o $(FLOW_DIR)/layout.png -- $(MAKE) --no-print-directory run-finish REPAIR_DONT_USE='$(REPAIR_DONT_USE)'
 
 run-finish:
 	cp $(ORFS_RESULTS)/5_4_eco.odb $(ORFS_RESULTS)/6_1_fill.odb
@@ -225,7 +231,7 @@ FINAL_NETLIST ?= $(HANDOFF)/bourne_avs.v
 FINAL_DEF ?= $(HANDOFF)/bourne_avs.def
 FINAL_DB ?= $(ORFS_RESULTS)/6_final.odb
 FINAL_SPEF ?= $(HANDOFF)/bourne_avs.spef
-SCAN_RECORD ?= $(FLOW_DIR)/orfs/reports/asap7/bourne_avs/base/scan_chains.txt
+SCAN_RECORD ?= $(FLOW_DIR)/orfs/reports/asap7/bourne_avs/base/scan_chains_cts.txt
 CELL_MODELS := $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE PHYSICAL,$(SCRIPTS_DIR)/cells/$(group)_$(vt).v)) \
   models/fakeram7_256x32.v models/fakeram_256x64.v models/fakeregfile_32x46.v
 SCRIPT_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MODE_SDC=$(FUNC_SDC) SIMULATE=$(SIMULATE)

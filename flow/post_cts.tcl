@@ -1,6 +1,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/clock_balance.tcl
 detailed_placement
+source $flow_dir/scan_restitch.tcl
 
 # port budgets follow the tree
 set ::clock_tree_built 1
