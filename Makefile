@@ -282,3 +282,35 @@ layout-check:
 	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(SCRIPTS_DIR)/layout_check.log || echo "layout_check: FAIL no verdict"; \
 	  if [ $$status -eq 0 ]; then echo "layout_check: PASS $(notdir $(FINAL_DEF)) held to the floorplan and scan targets"; \
 	  else echo "layout_check: FAIL $(notdir $(FINAL_DEF))"; fi; exit $$status
+
+# hand-off set: the views with the clock report and idle power of the same layout, and a manifest
+HANDOFF_SET := $(CURDIR)/build/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/bourne_avs,.gds .def .v .spef .lef _slow.lib _fast.lib _func.sdc _shift.sdc)
+HANDOFF_REPORTS := clock_report.rst=$(SCRIPTS_DIR)/clock_report/clock_report.rst idle_power.log=$(SCRIPTS_DIR)/idle_power/power.log
+VIEW_CHECK := TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef RTL_TOP=rtl/bourne_avs.sv DESIGN=bourne_avs \
+  $(PNR_EXE) -exit scripts/check_views.tcl
+
+.PHONY: handoff run-handoff check-views check-views-bad
+
+# the reports run after finish, in this order, so that they read the layout that finish wrote
+handoff: finish
+	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory idle-power
+	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory run-handoff
+
+run-handoff:
+	@HANDOFF_DIR=$(HANDOFF_SET) HANDOFF_VIEWS="$(HANDOFF_VIEWS)" HANDOFF_REPORTS="$(HANDOFF_REPORTS)" python3 scripts/handoff.py
+
+check-views:
+	@mkdir -p $(SCRIPTS_DIR)/check_views
+	@status=0; for corner in slow fast; do \
+	  VIEW_LEF=$(HANDOFF)/bourne_avs.lef VIEW_LIBERTY=$(HANDOFF)/bourne_avs_$$corner.lib $(VIEW_CHECK) \
+	    > $(SCRIPTS_DIR)/check_views/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|check_views)' $(SCRIPTS_DIR)/check_views/$$corner.log || { echo "check_views $$corner: FAIL no verdict"; status=1; }; \
+	done; exit $$status
+
+# each copy has one fault that the check must find: a pin moved, a pin removed, an arc removed
+check-views-bad:
+	@mkdir -p $(SCRIPTS_DIR)/check_views/bad
+	@VIEW_DIR=$(HANDOFF) WORK_DIR=$(SCRIPTS_DIR)/check_views/bad VIEW_CHECK="$(VIEW_CHECK)" bash scripts/check_views_bad.sh

@@ -106,6 +106,7 @@ with the RTL).
 | `make cts`, `make route`, `make eco`, `make finish` | clock tree, routing, repair on the extracted parasitics, GDS and hand-off views |
 | `make signoff` | the full sign-off run on the final layout |
 | `make project-checks` | the project's own checks: clock report, idle power, SLVT share, scan shift, reset X check, layout check |
+| `make handoff` | the hand-off set in `build/handoff/`: views, clock report and idle power of one layout, read back against the RTL ports and the pin plan (`make check-views`), with a manifest |
 
 `build/` may be a link to a cache folder; every stage is redone when the
 content of its inputs changes.
