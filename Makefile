@@ -314,3 +314,27 @@ check-views:
 check-views-bad:
 	@mkdir -p $(SCRIPTS_DIR)/check_views/bad
 	@VIEW_DIR=$(HANDOFF) WORK_DIR=$(SCRIPTS_DIR)/check_views/bad VIEW_CHECK="$(VIEW_CHECK)" bash scripts/check_views_bad.sh
+
+# hold buffers by the stage that inserted them and by the endpoints they feed, at FF in each mode
+HOLD_STAGES ?= 3_place 4_1_cts 4_cts 5_1_grt 5_route 5_4_eco 6_final
+HOLD_DIR := $(SCRIPTS_DIR)/hold_census
+
+.PHONY: hold-census
+
+hold-census:
+	@mkdir -p $(HOLD_DIR)
+	@rm -f $(HOLD_DIR)/*.names $(HOLD_DIR)/*.txt $(HOLD_DIR)/*.tsv $(HOLD_DIR)/*.rpt
+	@for stage in $(HOLD_STAGES); do \
+	  NAMES_DB=$(ORFS_RESULTS)/$$stage.odb NAMES_OUT=$(HOLD_DIR)/$$stage.names \
+	    $(PNR_EXE) -exit scripts/hold_names.tcl > $(HOLD_DIR)/$$stage.log 2>&1; status=$$?; \
+	  grep -E '^hold_names' $(HOLD_DIR)/$$stage.log || echo "hold_names $$stage: FAIL no verdict"; \
+	  [ $$status -eq 0 ] || exit 1; done
+	@status=0; for mode in func shift; do \
+	  sdc=$(FUNC_SDC); [ $$mode = func ] || sdc=$(SHIFT_SDC); \
+	  $(SCRIPT_ENV) MODE_SDC=$$sdc CENSUS_MODE=$$mode CENSUS_CORNER=FF \
+	    CENSUS_DB=$(FINAL_DB) CENSUS_SPEF=$(FINAL_SPEF) CENSUS_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
+	    CENSUS_STAGES="$(foreach stage,$(HOLD_STAGES),$(HOLD_DIR)/$(stage).names)" \
+	    CENSUS_REPORT=$(HOLD_DIR)/$$mode.txt CENSUS_TABLE=$(HOLD_DIR)/$$mode.tsv CENSUS_PATHS=$(HOLD_DIR)/$${mode}_paths.rpt \
+	    $(PNR_EXE) -threads $(THREADS) -exit scripts/hold_census.tcl > $(HOLD_DIR)/$$mode.log 2>&1 || status=1; \
+	  grep -E '^hold_census' $(HOLD_DIR)/$$mode.log || { echo "hold_census $$mode: FAIL no verdict"; status=1; }; \
+	  done; exit $$status
