@@ -288,3 +288,59 @@ layout-check:
 	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(SCRIPTS_DIR)/layout_check.log || echo "layout_check: FAIL no verdict"; \
 	  if [ $$status -eq 0 ]; then echo "layout_check: PASS $(notdir $(FINAL_DEF)) held to the floorplan and scan targets"; \
 	  else echo "layout_check: FAIL $(notdir $(FINAL_DEF))"; fi; exit $$status
+
+# hand-off set: the views with the clock report and idle power of the same layout, and a manifest
+HANDOFF_SET := $(CURDIR)/build/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/bourne_avs,.gds .def .v .spef .lef _slow.lib _fast.lib _func.sdc _shift.sdc)
+HANDOFF_REPORTS := clock_report.rst=$(SCRIPTS_DIR)/clock_report/clock_report.rst idle_power.log=$(SCRIPTS_DIR)/idle_power/power.log
+VIEW_CHECK := TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef RTL_TOP=rtl/bourne_avs.sv DESIGN=bourne_avs \
+  $(PNR_EXE) -exit scripts/check_views.tcl
+
+.PHONY: handoff run-handoff check-views check-views-bad
+
+# the reports run after finish, in this order, so that they read the layout that finish wrote
+handoff: finish
+	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory idle-power
+	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory run-handoff
+
+run-handoff:
+	@HANDOFF_DIR=$(HANDOFF_SET) HANDOFF_VIEWS="$(HANDOFF_VIEWS)" HANDOFF_REPORTS="$(HANDOFF_REPORTS)" python3 scripts/handoff.py
+
+check-views:
+	@mkdir -p $(SCRIPTS_DIR)/check_views
+	@status=0; for corner in slow fast; do \
+	  VIEW_LEF=$(HANDOFF)/bourne_avs.lef VIEW_LIBERTY=$(HANDOFF)/bourne_avs_$$corner.lib $(VIEW_CHECK) \
+	    > $(SCRIPTS_DIR)/check_views/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|check_views)' $(SCRIPTS_DIR)/check_views/$$corner.log || { echo "check_views $$corner: FAIL no verdict"; status=1; }; \
+	done; exit $$status
+
+# each copy has one fault that the check must find: a pin moved, a pin removed, an arc removed
+check-views-bad:
+	@mkdir -p $(SCRIPTS_DIR)/check_views/bad
+	@VIEW_DIR=$(HANDOFF) WORK_DIR=$(SCRIPTS_DIR)/check_views/bad VIEW_CHECK="$(VIEW_CHECK)" bash scripts/check_views_bad.sh
+
+# hold buffers by the stage that inserted them and by the endpoints they feed, at FF in each mode
+HOLD_STAGES ?= 3_place 4_1_cts 4_cts 5_1_grt 5_route 5_4_eco 6_final
+HOLD_DIR := $(SCRIPTS_DIR)/hold_census
+
+.PHONY: hold-census
+
+hold-census:
+	@mkdir -p $(HOLD_DIR)
+	@rm -f $(HOLD_DIR)/*.names $(HOLD_DIR)/*.txt $(HOLD_DIR)/*.tsv $(HOLD_DIR)/*.rpt
+	@for stage in $(HOLD_STAGES); do \
+	  NAMES_DB=$(ORFS_RESULTS)/$$stage.odb NAMES_OUT=$(HOLD_DIR)/$$stage.names \
+	    $(PNR_EXE) -exit scripts/hold_names.tcl > $(HOLD_DIR)/$$stage.log 2>&1; status=$$?; \
+	  grep -E '^hold_names' $(HOLD_DIR)/$$stage.log || echo "hold_names $$stage: FAIL no verdict"; \
+	  [ $$status -eq 0 ] || exit 1; done
+	@status=0; for mode in func shift; do \
+	  sdc=$(FUNC_SDC); [ $$mode = func ] || sdc=$(SHIFT_SDC); \
+	  $(SCRIPT_ENV) MODE_SDC=$$sdc CENSUS_MODE=$$mode CENSUS_CORNER=FF \
+	    CENSUS_DB=$(FINAL_DB) CENSUS_SPEF=$(FINAL_SPEF) CENSUS_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
+	    CENSUS_STAGES="$(foreach stage,$(HOLD_STAGES),$(HOLD_DIR)/$(stage).names)" \
+	    CENSUS_REPORT=$(HOLD_DIR)/$$mode.txt CENSUS_TABLE=$(HOLD_DIR)/$$mode.tsv CENSUS_PATHS=$(HOLD_DIR)/$${mode}_paths.rpt \
+	    $(PNR_EXE) -threads $(THREADS) -exit scripts/hold_census.tcl > $(HOLD_DIR)/$$mode.log 2>&1 || status=1; \
+	  grep -E '^hold_census' $(HOLD_DIR)/$$mode.log || { echo "hold_census $$mode: FAIL no verdict"; status=1; }; \
+	  done; exit $$status
