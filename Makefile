@@ -16,10 +16,12 @@ SHIFT_SDC := constraints/bourne_avs_shift.sdc
 # the cell lists go into the stages' commands, so that a change to them reruns the stages
 # DFFHQx4 has no scan twin. The platform sets this list, so it goes on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
-# From the clock tree on, hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
-# platform's *xp* pattern bars with the weak logic cells. One HB4xp67 delays as much as three BUFx2.
+# From the clock tree on, hold repair takes the kit's delay cells, which the platform's *xp* pattern bars
+# with the weak logic cells. It inserts the smallest buffer it may use, so BUFx2 and HB1xp67 (13 and
+# 12 ps at FF) go on the list: HB2xp67 has BUFx2's area and 18 ps, HB4xp67 35 ps. The clock scripts
+# place their BUFx2 delay cells by name.
 REPAIR_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
-  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* BUFx2_ASAP7* HB1xp67_ASAP7*
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

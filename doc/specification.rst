@@ -726,7 +726,11 @@ standard cells draw what the workload run gives. The static drop limit is 3% of
 each rail. Drops of the block grid and of the chip grid above it add, so the limit
 is shared between the two levels. The block grid is sized to hold its own drop,
 measured from its M9 pins, to half the limit (1.5%), which leaves the other half to
-the chip grid.
+the chip grid. The standard cells meet that share (0.90% on VDD and 1.37% on VSS in
+run 11), but the register files do not: the analysis draws each one's 1.5 mW at a
+single point of its M4 pins, and that point drops 2.79% on VDD and 2.48% on VSS. The
+block passes the 3% limit alone, and the chip grid has 0.21% left above a register
+file.
 
 Size
 ----
@@ -771,6 +775,52 @@ leaves 89.8% of the mclk flops behind a regional gate, because the 896 capture
 flops and the 211 flops of the ungated branch are a fixed count. The window is
 therefore built as 9 (90.5%), the smallest that meets the 90% target. SLVT cells
 must stay at or below 32% of the cells.
+
+The layout adds the clock tree, the repairs' buffers and the hold buffers to the
+netlist. The planned size is the measured one: about 53,200 placed standard cells
+and 11 macros at the window of 9, not the 50,000 first estimated. The counts below
+leave out taps, edge cells and fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 12 12 12 22
+
+   * - stage (run 13)
+     - standard cells
+     - flops
+     - clock cells
+     - hold buffers
+     - change
+   * - synthesis
+     - 44,877
+     - 11,791
+     - 590
+     - 0
+     - netlist of the window of 9
+   * - placement
+     - 50,360
+     - 11,791
+     - 590
+     - 0
+     - port, slew and setup buffers
+   * - clock tree and its repair
+     - 52,142
+     - 11,791
+     - 1,120
+     - 1,270
+     - trunk, branches and leaves
+   * - global route repair
+     - 53,176
+     - 11,791
+     - 1,120
+     - 2,419
+     - hold margin kept on routed estimates
+   * - final
+     - 53,177
+     - 11,791
+     - 1,120
+     - 2,419
+     - one buffer from the routed repair
 
 Verification
 ------------
