@@ -251,7 +251,7 @@ clock-report:
 	  $(SCRIPT_ENV) CLOCK_CORNER=$$corner CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) \
 	    CLOCK_TABLE=$(SCRIPTS_DIR)/clock_report/$$corner.rst $(PNR_EXE) -exit scripts/clock_report.tcl \
 	    > $(SCRIPTS_DIR)/clock_report/$$corner.log 2>&1 || status=1; \
-	  grep -E '^(clock_report|note)' $(SCRIPTS_DIR)/clock_report/$$corner.log || { echo "clock_report $$corner: FAIL no verdict"; status=1; }; \
+	  grep -E '^(clock_report|note|sinks|enable slack|insertion (typical|latest))' $(SCRIPTS_DIR)/clock_report/$$corner.log || { echo "clock_report $$corner: FAIL no verdict"; status=1; }; \
 	  cat $(SCRIPTS_DIR)/clock_report/$$corner.rst >> $(SCRIPTS_DIR)/clock_report/clock_report.rst 2>/dev/null; done; exit $$status
 
 idle-power: $(SCRIPTS_DIR)/cells/stamp

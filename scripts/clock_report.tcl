@@ -36,11 +36,6 @@ foreach macro {fakeregfile_32x46 fakeram_256x64 fakeram7_256x32} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_db $database
-read_sdc $::env(MODE_SDC)
-
-# nominal arrivals, without the constraints' derates
-set_timing_derate -early 1.0 -cell_delay -net_delay
-set_timing_derate -late 1.0 -cell_delay -net_delay
 
 set block [ord::get_db_block]
 set port [$block findBTerm mclk]
@@ -58,6 +53,7 @@ foreach region $regions {
 }
 set regional_gates {}
 set capture_gates {}
+set entry_gates {}
 set buffers 0
 set widest 0
 set widest_net ""
@@ -85,6 +81,9 @@ while {[llength $pending]} {
         lappend capture_gates $iterm
       } else {
         lappend leaf_gates($region) $iterm
+        if {[string match *u_entry_gate* $name]} {
+          lappend entry_gates $iterm
+        }
       }
       lappend pending [list [[$inst findITerm GCLK] getNet] $below]
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
@@ -105,8 +104,11 @@ while {[llength $pending]} {
   }
 }
 
-# a tree is taken as built when no clock net drives more than 64 pins
+# A tree is taken as built when no clock net drives more than 64 pins. The port budgets of the
+# constraints then follow the built tree.
 set tree_built [expr {$widest <= 64 && $buffers > 0}]
+set ::clock_tree_built $tree_built
+read_sdc $::env(MODE_SDC)
 if {$tree_built} {
   set_propagated_clock [all_clocks]
   source $platform/setRC.tcl
@@ -123,6 +125,46 @@ if {$tree_built} {
 } else {
   set parasitics "none, ideal clocks"
 }
+
+# Enable slack of the gates, with the constraints' derates. Their clock pins are nodes of the tree and
+# not sinks, and sign-off times their enables, so the figures are given here without a limit.
+set gate_groups [list {regional gates} [lmap entry $regional_gates { lindex $entry 1 }] \
+  {capture gates} $capture_gates {window entry gates} $entry_gates]
+set enable_rows {}
+foreach {group clock_pins} $gate_groups {
+  if {![llength $clock_pins]} {
+    fail_now "no $group on the mclk network of $database"
+  }
+  if {!$tree_built} {
+    lappend enable_rows [list $group [llength $clock_pins] - - - -]
+    continue
+  }
+  set worst {setup {} hold {}}
+  foreach clock_pin $clock_pins {
+    set inst [$clock_pin getInst]
+    set enable [$inst findITerm ENA]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
+      fail_now "[string map {\\ {}} [$inst getName]] has no enable net"
+    }
+    set pin [sta::db_to_sta_pin $enable]
+    foreach {check property} {setup slack_max hold slack_min} {
+      set slack [get_property $pin $property]
+      if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        fail_now "the enable of [string map {\\ {}} [$inst getName]] is not timed ($check slack $slack)"
+      }
+      if {![llength [dict get $worst $check]] || $slack < [lindex [dict get $worst $check] 0]} {
+        dict set worst $check [list $slack [string map {\\ {}} [$inst getName]]]
+      }
+    }
+  }
+  lassign [dict get $worst setup] setup setup_gate
+  lassign [dict get $worst hold] hold hold_gate
+  lappend enable_rows [list $group [llength $clock_pins] [format %.1f $setup] $setup_gate [format %.1f $hold] $hold_gate]
+}
+
+# nominal arrivals, without the constraints' derates
+set_timing_derate -early 1.0 -cell_delay -net_delay
+set_timing_derate -late 1.0 -cell_delay -net_delay
 
 proc arrival {iterm} {
   get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
@@ -174,6 +216,9 @@ lappend rows [list {all sinks} [llength $all_sinks] $low $mean $high $skew - -]
 if {[llength $regional_gates] != 6} {
   lappend failures "found [llength $regional_gates] regional gates, not 6"
 }
+if {[llength $capture_gates] != 8} {
+  lappend failures "found [llength $capture_gates] capture gates, not 8"
+}
 if {$total_flops == 0} {
   fail_now "no flop on the mclk network"
 }
@@ -192,6 +237,99 @@ if {$share < $share_limit} {
   lappend failures [format "gated share %.1f%%" $share]
 }
 
+# Insertion by stage, each stage a cell and the wire it drives, for the sink behind a regional gate that
+# is nearest the mean arrival, and for the latest sink. The port's drive and the trunk wire count with
+# the trunk, and a leaf gate is a capture or window entry gate.
+proc stage_kind {inst last} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_hub\.u_gate_} $name]} {
+    return {regional gate}
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    return {leaf gate}
+  } elseif {[string match clk_root* $name]} {
+    return trunk
+  } elseif {$last} {
+    return leaf
+  } elseif {[regexp {^clk_(delay|free|capture|droop_direct|sram_)} $name]} {
+    return hub
+  }
+  return branch
+}
+
+proc insertion_stages {sink} {
+  set stages {}
+  set load $sink
+  while {[$load getNet] ne [$::port getNet]} {
+    set driver ""
+    foreach iterm [[$load getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      fail_now "no driver above [string map {\\ {}} [[$load getInst] getName]] on the mclk network"
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      fail_now "cannot trace the clock through [string map {\\ {}} [$inst getName]]"
+    }
+    set kind [stage_kind $inst [expr {$load eq $sink}]]
+    set stages [linsert $stages 0 [list $kind [expr {[arrival $load] - [arrival $input]}]]]
+    set load $input
+  }
+  linsert $stages 0 [list trunk [arrival $load]]
+}
+
+set stage_kinds {trunk hub {regional gate} branch {leaf gate} leaf}
+set breakdown {}
+if {$tree_built} {
+  set typical ""
+  foreach region [dict values $gate_names] {
+    foreach iterm $sinks($region) {
+      if {$typical eq "" || abs([arrival $iterm] - $mean) < abs([arrival $typical] - $mean)} {
+        set typical $iterm
+      }
+    }
+  }
+  if {$typical eq ""} {
+    fail_now "no sink behind a regional gate"
+  }
+  set worst [lindex $all_sinks 0]
+  foreach iterm $all_sinks {
+    if {[arrival $iterm] > [arrival $worst]} {
+      set worst $iterm
+    }
+  }
+  foreach kind $stage_kinds {
+    set sum(typical,$kind) 0.0
+    set sum(worst,$kind) 0.0
+    set cells(typical,$kind) 0
+    set cells(worst,$kind) 0
+  }
+  foreach sink {typical worst} {
+    set first 1
+    foreach stage [insertion_stages [set $sink]] {
+      lassign $stage kind delay
+      set sum($sink,$kind) [expr {$sum($sink,$kind) + $delay}]
+      if {!$first} {
+        incr cells($sink,$kind)
+      }
+      set first 0
+    }
+  }
+  foreach kind $stage_kinds {
+    lappend breakdown [list $kind [format "%.1f (%d)" $sum(typical,$kind) $cells(typical,$kind)] \
+      [format "%.1f (%d)" $sum(worst,$kind) $cells(worst,$kind)]]
+  }
+  lappend breakdown [list {sink arrival} [format %.1f [arrival $typical]] [format %.1f [arrival $worst]]]
+  set sink_names [lmap iterm [list $typical $worst] {
+    string cat [string map {\\ {}} [[$iterm getInst] getName]] / [[$iterm getMTerm] getName]
+  }]
+}
+
+set sink_rule "Sinks are the clock pins of registers and SRAMs. The clock pins of clock gates are nodes of the tree, and sign-off times their enables."
+
 set table [open $table_path w]
 puts $table ".. list-table:: mclk at $corner ($parasitics), times in ps"
 puts $table "   :header-rows: 1\n"
@@ -202,10 +340,43 @@ foreach row [concat [list $header] $rows] {
     puts $table "     - $cell"
   }
 }
-puts $table [format "\n%d of %d mclk flops (%.1f%%) are behind a regional gate.\n" $gated_flops $total_flops $share]
+puts $table [format "\n%d of %d mclk flops (%.1f%%) are behind a regional gate. %s\n" $gated_flops $total_flops $share $sink_rule]
+
+puts $table ".. list-table:: gate enable slack at $corner ($parasitics, derated), in ps"
+puts $table "   :header-rows: 1\n"
+set header {gates count {worst setup} {setup gate} {worst hold} {hold gate}}
+set literal {name { expr {$name eq "-" ? $name : "``$name``"} }}
+foreach row [concat [list $header] [lmap row $enable_rows { lreplace $row 3 5 [apply $literal [lindex $row 3]] [lindex $row 4] [apply $literal [lindex $row 5]] }]] {
+  puts $table "   * - [lindex $row 0]"
+  foreach cell [lrange $row 1 end] {
+    puts $table "     - $cell"
+  }
+}
+
+if {[llength $breakdown]} {
+  puts $table "\n.. list-table:: insertion delay by stage at $corner, in ps (cells)"
+  puts $table "   :header-rows: 1\n"
+  foreach row [concat [list {stage {typical sink} {latest sink}}] $breakdown] {
+    puts $table "   * - [lindex $row 0]"
+    foreach cell [lrange $row 1 end] {
+      puts $table "     - $cell"
+    }
+  }
+  puts $table "\nThe typical sink is ``[lindex $sink_names 0]``, the latest ``[lindex $sink_names 1]``.\n"
+}
 close $table
+
 foreach row $rows {
   puts [format "%-24s %6s %8s %8s %8s %7s %8s  %s" {*}$row]
+}
+puts "sinks: $sink_rule"
+foreach row $enable_rows {
+  puts [format "enable slack %-18s %4d gates: setup %7s (%s), hold %7s (%s)" {*}$row]
+}
+if {[llength $breakdown]} {
+  foreach sink {typical latest} column {1 2} name $sink_names {
+    puts [format "insertion %-8s %s: %s" $sink $name [join [lmap row $breakdown { string cat [lindex $row 0] " " [lindex $row $column] }] {, }]]
+  }
 }
 set any_gate [expr {$gated_flops + [set "flops(capture gates)"]}]
 puts [format "flops behind a regional gate: %d of %d (%.1f%%), behind any gate with the capture gates: %d (%.1f%%)" \
