@@ -239,7 +239,8 @@ if {$share < $share_limit} {
 
 # Insertion by stage, each stage a cell and the wire it drives, for the sink behind a regional gate that
 # is nearest the mean arrival, and for the latest sink. The port's drive and the trunk wire count with
-# the trunk, and a leaf gate is a capture or window entry gate.
+# the trunk. The roots are the balance's delay buffers and the root buffers of the branches at the hub
+# and of the SRAMs, and a leaf gate is a capture or window entry gate.
 proc stage_kind {inst last} {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {^u_hub\.u_gate_} $name]} {
@@ -251,7 +252,7 @@ proc stage_kind {inst last} {
   } elseif {$last} {
     return leaf
   } elseif {[regexp {^clk_(delay|free|capture|droop_direct|sram_)} $name]} {
-    return hub
+    return {root and delay}
   }
   return branch
 }
@@ -281,7 +282,7 @@ proc insertion_stages {sink} {
   linsert $stages 0 [list trunk [arrival $load]]
 }
 
-set stage_kinds {trunk hub {regional gate} branch {leaf gate} leaf}
+set stage_kinds {trunk {regional gate} {root and delay} branch {leaf gate} leaf}
 set breakdown {}
 if {$tree_built} {
   set typical ""
