@@ -5,7 +5,7 @@ Bourne-AVS is laid out flat from the placed database by ``make cts globalroute r
 finish``, and ``make signoff`` judges the result. The table holds every run of these
 stages that decided something. Slack is in picoseconds from the flow's own timing
 (``make timing``) on global-route estimates. Run 2 is given after the tree, on placement
-estimates, and runs 8 to 11 on the extracted SPEF of the final layout. Setup and TNS are at the
+estimates, and runs 8 to 15 on the extracted SPEF of the final layout. Setup and TNS are at the
 slow corner (SS), hold at the slow and fast (FF) corners. Overflow counts the
 global-route edges that are short of tracks after the last repair, and DRC counts the
 detailed router's markers. Area is that of the standard cells and macros without fill
@@ -18,6 +18,8 @@ cells). Run 10 took a new synthesis of the same RTL that keeps every instantiate
 gate. The choice of the window is recorded in ``window_and_placement.rst``. Run 10 has
 59,963 placed instances (cells and macros, without fill and taps), about 9,700 of them
 hold buffers. Run 11 is run 10 with the repair stage ``eco`` between routing and finish.
+Run 14 gives the SRAMs clock branches of their own and moves the balance's delay buffers
+beside the buffers they delay.
 
 .. list-table::
    :header-rows: 1
@@ -131,10 +133,20 @@ hold buffers. Run 11 is run 10 with the repair stage ``eco`` between routing and
      - 76
      - 0
      - 11,831
+   * - 14
+     - 5723c01
+     - GDS and views
+     - +13.3
+     - 0
+     - +25.8 / +8.7
+     - 57
+     - 0
+     - 11,836
 
 The records below give the failing figures, the cause and the change that followed.
 
-- ``clock_tree.rst``: runs 1 to 10, the mclk trunk, the gates and the balance of the regions.
+- ``clock_tree.rst``: runs 1 to 10 and 14, the mclk trunk, the gates, the balance of the
+  regions and the SRAM clock pins.
 - ``reset_budget.rst``: run 2, the reset inputs' budget after the tree.
 - ``signoff.rst``: the sign-off of runs 8 to 10, with the changes to the supply grid, the
   slew margins and the shift-mode hold.

@@ -7,7 +7,7 @@ spacing, to the six regional gates at the hub. Beside the gates stand the root b
 the ungated branch, of the capture branch (the eight capture gates) and of the droop
 flops that have no leaf gate. The tree builder makes the trees below the six gate outputs
 and these roots only. ``flow/clock_balance.tcl`` then balances the roots against each
-other with delay buffers behind the gates and in front of the root buffers. Figures are
+other with delay buffers in front of their root buffers. Figures are
 late arrivals at SS with the constraints' 5% derate.
 
 First trees
@@ -214,3 +214,124 @@ Open: the leaf gates of the droop windows. Their flops would need to lie closer 
 gate, or the gates' tree to be tighter than the 24 ps that the builder reached even when
 asked for 5 ps (``-max_skew``, tried on the placement of run 7: latency rose by 30 ps and
 the skew stayed).
+
+Run 14: SRAM clock pins
+-----------------------
+
+In run 11 the latest sinks were the clock pins of the histogram register files, up to
+34.5 ps after the mean of their region at SS::
+
+    histogram                   541    281.4    291.6    326.1    44.8     57.8  -
+    all sinks                 11651    273.3    289.9    326.1    52.9        -  -
+
+Each SRAM clock pin had a ``BUFx12f`` of its own, hung on the net above the nearest leaf
+buffer of its region. For 14 of the 16 register file pins that was the same net, driven
+by one ``BUFx12f`` at (40.0, 25.9) um that the tree builder had given four leaf
+buffers. The new loads brought its wire to 80 um and its slew to 68 ps, so its loads saw
+the edge at 269 to 279 ps against 253 to 256 ps on the other branches of the
+histogram tree. That also made the flops behind its four leaf buffers the latest of the
+region. From there an SRAM buffer took 36 ps into its 25 fF pin, where a leaf buffer
+takes 30 ps into its flops. The register files' pins face the 4 um channels between the
+banks, which the 2 um keepouts close to cells, so the buffers of the lower row stood
+above the upper row, and their 25 um of wire into the pin added about 10 ps. The balance
+evened only the mean of each region and never looked at an SRAM pin again. The
+calibration and trace SRAMs came 11 to 13 ps late in the same way.
+
+From run 14 each SRAM has one ``BUFx24`` beside its clock pins (``CLOCK_SRAM_CELL``), and
+the SRAM buffers of a region hang on a ``BUFx24`` branch of their own. The branch is fed
+from the region's gate and placed beside the root of the region's tree, so it shares the
+route from the hub with the region. It is a root of the balance that is judged against
+its region's flops: delay buffers go in front of it until its latest pin is within the
+tolerance (9 ps) before the flops' mean, and a buffer that makes it late is taken out
+again. The delay buffers of every root now stand beside the buffer they delay, so that
+the route from the hub is driven by the gate or a root buffer. At the hub, the last
+delay buffer of the histogram region had driven the 70 um route to its tree, which took
+55 ps at SS and 25 ps at FF. With the SRAM branch and its delay buffers at the hub as
+well, the global routes had put the register files 4 to 14 ps before their region at SS
+and 4 to 14 ps after it at FF. One buffer per pin in place of one per macro was also
+tried. It gave the same 4.5 ps between the two rows of banks and left bank 4 2.2 ps late
+at SS, so one buffer per macro stays.
+
+The routed layout of run 14 (extracted SPEF, nominal delays), with SRAM arrivals given
+after the mean of their region's sinks, so that a negative figure is early:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 20 20 20
+
+   * - corner
+     - insertion (ps), run 11 / 14
+     - skew (ps), run 11 / 14
+     - histogram SRAMs after their region's mean (ps), run 11 / 14
+     - calibration SRAM (ps), run 11 / 14
+     - trace SRAMs (ps), run 11 / 14
+   * - SS
+     - 326.1 / 302.9
+     - 52.9 / 31.3
+     - -0.5 to 34.5 / -9.9 to 0.5
+     - 11.4 / -2.0
+     - 11.1 to 13.0 / -8.3 to -6.2
+   * - TT
+     - 244.4 / 229.2
+     - 42.3 / 28.4
+     - 0.1 to 27.7 / -5.7 to 5.5
+     - 9.2 / 1.0
+     - 8.9 to 10.7 / -3.4 to -1.4
+   * - FF
+     - 199.1 / 187.1
+     - 36.1 / 25.1
+     - 0.3 to 25.1 / -3.7 to 8.1
+     - 7.7 / 2.0
+     - 7.6 to 9.4 / -1.0 to 0.9
+
+Gate arrival is 57.3 ps (57.8 ps in run 11). The latest sinks at SS are now droop flops behind their
+leaf gates (302.9 ps), and the earliest are capture flops (271.6 ps). The paths through
+the SRAMs, with the 5% derate on the extracted SPEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - SRAMs
+     - setup from the SRAM at SS (ps), run 11 / 14
+     - setup into the SRAM at SS (ps), run 11 / 14
+     - hold into the SRAM at FF (ps), run 11 / 14
+   * - histogram
+     - 38.9 / 78.6
+     - 38.9 / 65.8
+     - 15.1 / 17.7
+   * - trace
+     - 89.7 / 103.9
+     - 186.9 / 183.9
+     - 8.9 / 15.5
+   * - calibration
+     - 135.2 / 140.1
+     - 188.7 / 148.8
+     - 24.0 / 25.8
+
+The buffers in single-load chains in front of the SRAM inputs fell from 141 to 97, and
+the hold buffers that the repairs after the tree and after global routing inserted from
+9,512 to 9,395.
+
+The clock report now states its sink rule, gives the worst enable slack of each kind of
+gate, and breaks the insertion delay down by stage. At SS on run 14::
+
+    enable slack regional gates        6 gates: setup   157.4 (u_hub.u_gate_input.u_icg), hold   341.0 (u_hub.u_gate_droop.u_icg)
+    enable slack capture gates         8 gates: setup    37.5 (u_input.g_core[1].u_capture_gate.u_icg), hold   158.3 (u_input.g_core[1].u_capture_gate.u_icg)
+    enable slack window entry gates  576 gates: setup   292.2 (g_droop[6].u_droop.g_window[4].g_entry[1].u_entry_gate.u_icg), hold   135.8 (g_droop[6].u_droop.g_window[7].g_entry[2].u_entry_gate.u_icg)
+    insertion typical  u_slack.slack[354]$_DFFE_PP_/CLK: trunk 57.1 (1), regional gate 43.3 (1), root and delay 61.3 (3), branch 85.4 (2), leaf gate 0.0 (0), leaf 41.8 (1), sink arrival 288.9
+    insertion latest   g_droop[2].u_droop.g_window[7].g_entry[1].entry_q[7]$_DFF_P_/CLK: trunk 57.1 (1), regional gate 47.9 (1), root and delay 0.0 (0), branch 142.4 (5), leaf gate 55.6 (1), leaf 0.0 (0), sink arrival 302.9
+
+The worst hold at FF is 75.6 ps at a capture gate and 63.9 ps at a window entry gate. On
+run 11 the same report gives 16.5 ps of setup at the capture gates and 226.9 ps at the
+input gate. The input gate lost 70 ps because the repair after the tree left the AND4
+and AND5 of the valids in RVT, where run 11 had LVT; its clock edges moved by 2 ps. The
+report was seen to fail on a database with the clock gates removed (``no regional gates
+on the mclk network``), on a missing SPEF (``cannot read``) and on the placed database
+(``no clock tree is built``).
+
+Open: the lower row of register files comes 5 to 8 ps after its region at TT and FF,
+because their 20 um of wire into the channel and the branch route do not speed up with
+the cells. The global routes put the SRAMs 3 to 10 ps earlier against their region than
+the extraction does, and a delay buffer is worth about 20 ps, so the balance cannot aim
+closer than that. Sign-off was not run on this layout.
