@@ -168,9 +168,11 @@ run-finish:
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$(HANDOFF)/bourne_avs.def PICTURE=$(FLOW_DIR)/layout.png \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
-# the sign-off command, then the project's own checks of what it does not measure
+# the sign-off command, then the project's own checks of what it does not measure; SIGNOFF_FLAGS takes
+# --record after a change of the layout, and --release for a release
+SIGNOFF_FLAGS ?=
 signoff: finish
-	@status=0; signoff run signoff/bourne_avs.toml --out build/signoff/full -j 8 || status=1; \
+	@status=0; signoff run signoff/bourne_avs.toml --out build/signoff/full -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory project-checks || status=1; exit $$status
 
 # timing of a saved stage, one session a corner: make timing TIMING_STAGE=5_1_grt TIMING_PARASITICS=global_routing
