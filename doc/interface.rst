@@ -312,7 +312,9 @@ address, and the read data (the write data for a write; 0 when the status is
 not 0). Responses and op 3 packets are forwarded unchanged. Every forwarded
 byte leaves on ``ring_out`` one ``ring_clk`` cycle after it arrived. A packet
 cut short by a fall of ``ring_in_valid`` is forwarded as far as it came and
-otherwise ignored.
+otherwise ignored. A packet longer than seven bytes ends only where
+``ring_in_valid`` falls, so a forwarded one is forwarded whole, and one taken by
+the node is read from its first seven bytes and answered after its last byte.
 
 ======= ============ ===================================================================
 status  name         meaning
@@ -447,6 +449,10 @@ ring_clk domain          ``ring_out_valid`` low from two ring_clk edges after
                          ``ring_rst_n`` falls; an access already passed to mclk
                          completes there and its response is lost
 ======================== ==============================================================
+
+An access whose last byte arrives in the ring_clk cycle just before ``ring_rst_n``
+falls may be dropped without taking effect. One whose last byte came earlier has
+passed to mclk and completes there.
 
 Requests for the node are answered with status 2 from the time an mclk reset is
 made known to the ring_clk domain until the mclk logic has left reset. An

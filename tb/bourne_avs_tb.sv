@@ -490,11 +490,13 @@ module bourne_avs_tb;
   bit previous_out_valid;
   longint node_request_m;
   longint node_request_r;
+  longint ring_in_last_r;
   int node_requests;
   logic [55:0] responses[$];
   longint response_times[$];
   int responses_total;
   int forwarded_total;
+  int out_bytes_total;
   bit scan_reset_check;
   int scan_checks;
 
@@ -591,6 +593,7 @@ module bourne_avs_tb;
       end
     end
     previous_out_valid = port_live && out_valid === 1'b1;
+    if (previous_out_valid) out_bytes_total++;
 
     // bytes driven now are taken at the coming edge and leave one edge later
     forward_next = 0;
@@ -608,9 +611,7 @@ module bourne_avs_tb;
     closed = ring_fall_r >= 0 && edge_next >= ring_fall_r + 1 && (ring_rise_r < ring_fall_r || edge_next <= ring_rise_r + 4);
     if (in_valid && !closed) begin
       bit forward;
-      if (ring_in_index == 7) begin
-        ring_in_index = 0;
-      end
+      ring_in_last_r = edge_next;
       if (ring_in_index == 0) begin
         ring_in_header = in_data;
       end
@@ -645,10 +646,15 @@ module bourne_avs_tb;
     bytes[6] = data[7:0];
   endfunction
 
+  // bytes sent after the seventh of the next packet
+  logic [7:0] ring_tail[$];
+
   task automatic ring_push(logic [7:0] bytes[7], int count);
     for (int i = 0; i < count; i++) begin
       ring_send_bytes.push_back({1'b1, bytes[i]});
     end
+    foreach (ring_tail[i]) ring_send_bytes.push_back({1'b1, ring_tail[i]});
+    ring_tail.delete();
     ring_send_bytes.push_back(9'h000);
     while (!(ring_send_bytes.size() == 0)) begin
       @(negedge ring_clk);
@@ -673,17 +679,60 @@ module bourne_avs_tb;
   int ring_status_of[int];
   longint ring_data_of[int];
 
-  initial begin : ring_server
-    logic [7:0] bytes[7];
+  // waits for the answer to one access, checks its form and passes it to the model
+  task automatic ring_answer(ring_request_t request, longint t_lo, longint request_r, bit to_model, output int status,
+                             output longint rdata);
     logic [55:0] answer;
     int waited;
+    longint t_hi;
+    event_t value;
+    waited = 0;
+    while (responses.size() == 0 && waited < 300) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    status = -1;
+    rdata = 0;
+    if (responses.size() == 0) begin
+      fail($sformatf("ring: no response to %s of 0x%04h", request.op == 1 ? "write" : "read", request.addr));
+      return;
+    end
+    answer = responses.pop_front();
+    t_hi = response_times.pop_front();
+    status = answer[51:50];
+    rdata = answer[31:0];
+    if (answer[49:48] != 2 || answer[55:52] != 0 || answer[47:32] != request.addr[15:0]) begin
+      fail($sformatf("ring: response header 0x%02h address 0x%04h to access of 0x%04h",
+                     answer[55:48], answer[47:32], request.addr));
+    end
+    if (status != 0 && rdata != 0) begin
+      fail($sformatf("ring: response with status %0d carries data 0x%08h", status, rdata));
+    end
+    if (request.op == 1 && status == 0 && rdata != (request.data & 'hffffffff)) begin
+      fail($sformatf("ring: write response data 0x%08h, written 0x%08h", rdata, request.data));
+    end
+
+    // not ready while the mclk logic is in reset
+    if (mclk_fall_r > 0 && request_r >= mclk_fall_r + 3 &&
+        (mclk_rise_m < mclk_fall_m || t_lo + 2 < mclk_rise_m + 42)) begin
+      if (status != 2) begin
+        fail($sformatf("ring: access of 0x%04h during an mclk reset answered %0d, not 2", request.addr, status));
+      end
+    end
+    value.kind = (request.op == 1) ? EV_WRITE : EV_READ;
+    value.t_lo = t_lo;
+    value.t_hi = t_hi;
+    value.addr = request.addr;
+    value.data = (request.op == 1) ? request.data : rdata;
+    value.status = status;
+    if (to_model) model.post(value);
+  endtask
+
+  initial begin : ring_server
+    logic [7:0] bytes[7];
     int status;
     longint rdata;
-    longint t_lo;
-    longint t_hi;
-    longint request_r;
     ring_request_t request;
-    event_t value;
     ring_served = 0;
     forever begin
       while (!(ring_requests.size() > 0)) begin
@@ -692,48 +741,7 @@ module bourne_avs_tb;
       request = ring_requests[0];
       packet_bytes(request.op, request.addr, (request.op == 1) ? request.data : read_filler(request.addr), bytes);
       ring_push(bytes, 7);
-      t_lo = node_request_m;
-      request_r = node_request_r;
-      waited = 0;
-      while (responses.size() == 0 && waited < 300) begin
-        @(negedge ring_clk);
-        waited++;
-      end
-      status = -1;
-      rdata = 0;
-      if (responses.size() == 0) begin
-        fail($sformatf("ring: no response to %s of 0x%04h", request.op == 1 ? "write" : "read", request.addr));
-      end else begin
-        answer = responses.pop_front();
-        t_hi = response_times.pop_front();
-        status = answer[51:50];
-        rdata = answer[31:0];
-        if (answer[49:48] != 2 || answer[55:52] != 0 || answer[47:32] != request.addr[15:0]) begin
-          fail($sformatf("ring: response header 0x%02h address 0x%04h to access of 0x%04h",
-                         answer[55:48], answer[47:32], request.addr));
-        end
-        if (status != 0 && rdata != 0) begin
-          fail($sformatf("ring: response with status %0d carries data 0x%08h", status, rdata));
-        end
-        if (request.op == 1 && status == 0 && rdata != (request.data & 'hffffffff)) begin
-          fail($sformatf("ring: write response data 0x%08h, written 0x%08h", rdata, request.data));
-        end
-
-        // not ready while the mclk logic is in reset
-        if (mclk_fall_r > 0 && request_r >= mclk_fall_r + 3 &&
-            (mclk_rise_m < mclk_fall_m || t_lo + 2 < mclk_rise_m + 42)) begin
-          if (status != 2) begin
-            fail($sformatf("ring: access of 0x%04h during an mclk reset answered %0d, not 2", request.addr, status));
-          end
-        end
-        value.kind = (request.op == 1) ? EV_WRITE : EV_READ;
-        value.t_lo = t_lo;
-        value.t_hi = t_hi;
-        value.addr = request.addr;
-        value.data = (request.op == 1) ? request.data : rdata;
-        value.status = status;
-        model.post(value);
-      end
+      ring_answer(request, node_request_m, node_request_r, 1, status, rdata);
       ring_status_of[ring_served] = status;
       ring_data_of[ring_served] = rdata;
       void'(ring_requests.pop_front());
@@ -1649,6 +1657,131 @@ module bourne_avs_tb;
     end
   endtask
 
+  // ring_rst_n falls in the cycle before an answer leaves and in each earlier one back to the request's last byte,
+  // so that the ring logic's own reset lands before, at and after the answer (a clear is the slower access)
+  task automatic reset_at_answer();
+    logic [7:0] bytes[7];
+    ring_request_t request;
+    int addr;
+    int offsets[$];
+    int offset;
+    int retries;
+    bit confirmed;
+    bit passed;
+    int requests_before;
+    longint delay;
+    longint request_m;
+    longint fall_at;
+    logic [1:0] out_valid;
+    logic [7:0] out_data[2];
+    int status;
+    longint rdata;
+    int value;
+
+    confirmed = 0;
+    value = 'h30;
+    for (int target = 0; target < 2; target++) begin
+      addr = (target == 0) ? A_CAL_GUARD : A_HIST_CLEAR;
+      offsets = '{1};
+      retries = 0;
+      while (offsets.size() > 0) begin
+        offset = offsets.pop_front();
+        value++;
+
+        // cycles from the last request byte to the first answer byte, from a like access
+        ring_write(addr, (target == 0) ? value ^ 'hff : 'h0f);
+        delay = response_first_r - 1 - node_request_r;
+        if (offset == 1 && retries == 0) begin
+          for (int k = 2; k <= delay; k++) offsets.push_back(k);
+        end
+        if (offset > delay) continue;
+
+        // a write passed to mclk completes there and its answer is lost
+        packet_bytes(1, addr, (target == 0) ? value : 'h0f, bytes);
+        requests_before = node_requests;
+        for (int i = 0; i < 7; i++) ring_send_bytes.push_back({1'b1, bytes[i]});
+        ring_send_bytes.push_back(9'h000);
+        wait (node_requests != requests_before);
+        request_m = node_request_m;
+        fall_at = node_request_r + delay - offset;
+
+        // a reset in the cycle after the last byte may come before the access has passed to mclk, which the
+        // interface leaves open, so that write may be dropped
+        passed = fall_at > node_request_r;
+        if (passed) post_write(addr, (target == 0) ? value : 'h0f, request_m, request_m + 120);
+        while (rcycle < fall_at) begin
+          @(posedge ring_clk);
+          #1.2;
+        end
+        assert_ring_reset();
+        for (int i = 0; i < 2; i++) begin
+          @(negedge ring_clk);
+          out_valid[i] = ring_out_valid;
+          out_data[i] = ring_out_data;
+        end
+
+        // the answer's header may still leave when the reset falls in its last cycle
+        if (offset == 1) begin
+          if (out_valid === 2'b10 && out_data[1] === 8'h02) begin
+            confirmed = 1;
+          end else if (retries < 3) begin
+            retries++;
+            offsets.push_back(1);
+          end
+        end
+        #120;
+        @(negedge ring_clk);
+        release_ring_reset();
+
+        // first byte taken at the first edge out of reset
+        do begin
+          @(posedge ring_clk);
+          #1;
+        end while (rcycle < ring_rise_r + 4);
+        request.op = 0;
+        request.addr = A_ID;
+        request.data = 0;
+        packet_bytes(0, request.addr, read_filler(request.addr), bytes);
+        ring_push(bytes, 7);
+        if (node_request_r != ring_rise_r + 11) begin
+          fail($sformatf("bench: the access after the ring reset ended at ring edge %0d, not %0d",
+                         node_request_r, ring_rise_r + 11));
+        end
+        ring_answer(request, node_request_m, node_request_r, 1, status, rdata);
+        if (status != 0) begin
+          fail($sformatf("ring: access in the first cycle after a ring reset answered status %0d", status));
+        end
+
+        // the model takes whichever outcome the open case had
+        if (target == 0 && passed) begin
+          ring_read_check(A_CAL_GUARD);
+        end else if (target == 0) begin
+          request.addr = A_CAL_GUARD;
+          packet_bytes(0, request.addr, read_filler(request.addr), bytes);
+          ring_push(bytes, 7);
+          ring_answer(request, node_request_m, node_request_r, 0, status, rdata);
+          $display("note: a write of CAL_GUARD whose last byte came in the cycle before ring_rst_n fell was %s",
+                   (rdata == value) ? "done" : "dropped");
+          if (status != 0 || (rdata != value && rdata != (value ^ 'hff))) begin
+            fail($sformatf("ring: CAL_GUARD reads 0x%0h (status %0d) after a write of 0x%0h met by a ring reset",
+                           rdata, status, value));
+          end
+          if (rdata == value) post_write(A_CAL_GUARD, value, mcycle, mcycle + 1);
+        end
+        repeat (30) @(negedge ring_clk);
+        if (responses.size() != 0) begin
+          fail($sformatf("ring: an answer came after those to the accesses that followed a ring reset at ring edge %0d",
+                         fall_at));
+          responses.delete();
+          response_times.delete();
+        end
+      end
+    end
+    if (!confirmed) begin
+      fail("bench: ring_rst_n never fell in the last cycle before an answer");
+    end
+  endtask
+
   task automatic run_reset_ring();
     logic [7:0] bytes[7];
     standard_throttle();
@@ -1679,6 +1812,7 @@ module bourne_avs_tb;
     mclk_cycles(500);
     traffic_off();
     mclk_cycles(50);
+    reset_at_answer();
 
     // scan_mode set, reset in the middle of a forwarded packet
     scan_mode = 1'b1;
@@ -1704,6 +1838,68 @@ module bourne_avs_tb;
     responses.delete();
     response_times.delete();
     ring_read_check(A_ID);
+  endtask
+
+  // a packet that goes on past seven bytes still ends only where the valid falls
+  task automatic long_packets();
+    logic [7:0] bytes[7];
+    logic [7:0] inner[7];
+    int forwarded_before;
+    int responses_before;
+    int out_before;
+    int length;
+
+    // forwarded whole, with a request for this node inside
+    packet_bytes('h01, A_THR_UP2, 'h0000_0077, inner);
+    for (int n = 0; n < 3; n++) begin
+      forwarded_before = forwarded_total;
+      responses_before = responses_total;
+      case (n)
+        0: packet_bytes('h21, A_THR_UP1, 'h0000_0123, bytes);
+        1: packet_bytes('h02, A_THR_UP1, 'h0000_0456, bytes);
+        default: packet_bytes('h13, A_THR_UP1, 'h0000_0789, bytes);
+      endcase
+      for (int i = 0; i < 7; i++) ring_tail.push_back(inner[i]);
+      for (int i = 0; i < n; i++) ring_tail.push_back(8'h5a ^ 8'(i));
+      length = 14 + n;
+      ring_push(bytes, 7);
+      repeat (60) @(negedge ring_clk);
+      if (forwarded_total - forwarded_before != length) begin
+        fail($sformatf("ring: %0d of the %0d bytes of a long packet with header 0x%02h forwarded",
+                       forwarded_total - forwarded_before, length, bytes[0]));
+      end
+      if (responses_total != responses_before) begin
+        fail($sformatf("ring: a request inside a forwarded packet of %0d bytes was answered", length));
+        responses.delete();
+        response_times.delete();
+      end
+    end
+    ring_read_check(A_THR_UP2);
+
+    // taken from the first seven bytes, the rest neither forwarded nor a new packet
+    out_before = out_bytes_total;
+    for (int i = 0; i < 20; i++) ring_tail.push_back(8'(8'h96 + 13 * i));
+    ring_write(A_THR_UP2, 'h0000_0155);
+    if (response_first_r <= ring_in_last_r + 1) begin
+      fail($sformatf("ring: the response to a 27-byte write began at ring edge %0d, before its last byte (edge %0d) had passed",
+                     response_first_r, ring_in_last_r));
+    end
+    packet_bytes('h01, A_THR_UP3, 'h0000_0099, inner);
+    for (int i = 0; i < 7; i++) ring_tail.push_back(inner[i]);
+    ring_tail.push_back(8'h00);
+    ring_read_check(A_ID);
+    repeat (60) @(negedge ring_clk);
+    if (responses.size() != 0) begin
+      fail($sformatf("ring: %0d responses more than requests after a 15-byte read carrying a write", responses.size()));
+      responses.delete();
+      response_times.delete();
+    end
+    if (out_bytes_total - out_before != 14) begin
+      fail($sformatf("ring: %0d bytes left the node for two long packets addressed to it, not the 14 of their responses",
+                     out_bytes_total - out_before));
+    end
+    ring_read_check(A_THR_UP2);
+    ring_read_check(A_THR_UP3);
   endtask
 
   task automatic run_ring();
@@ -1784,6 +1980,7 @@ module bourne_avs_tb;
       response_times.delete();
     end
     ring_read_check(A_THR_UP2);
+    long_packets();
 
     // a second request while one is pending is dropped
     responses_before = responses_total;
@@ -1865,6 +2062,7 @@ module bourne_avs_tb;
     closed_checks = 0;
     responses_total = 0;
     forwarded_total = 0;
+    out_bytes_total = 0;
     response_count = 0;
     ring_in_index = 0;
     forward_expected = 0;
