@@ -230,10 +230,10 @@ CELL_MODELS := $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE PHYSI
   models/fakeram7_256x32.v models/fakeram_256x64.v models/fakeregfile_32x46.v
 SCRIPT_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MODE_SDC=$(FUNC_SDC) SIMULATE=$(SIMULATE)
 
-.PHONY: project-checks clock-report idle-power slvt-share scan-shift reset-xcheck layout-check
+.PHONY: project-checks clock-report idle-power slvt-share scan-shift reset-xcheck layout-check hist-saturation hist-saturation-bad
 
 project-checks:
-	@status=0; for check in clock-report idle-power slvt-share scan-shift reset-xcheck layout-check; do \
+	@status=0; for check in clock-report idle-power slvt-share scan-shift reset-xcheck layout-check hist-saturation; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # the kit ships RVT models only, so the other thresholds get renamed copies
@@ -282,6 +282,22 @@ layout-check:
 	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(SCRIPTS_DIR)/layout_check.log || echo "layout_check: FAIL no verdict"; \
 	  if [ $$status -eq 0 ]; then echo "layout_check: PASS $(notdir $(FINAL_DEF)) held to the floorplan and scan targets"; \
 	  else echo "layout_check: FAIL $(notdir $(FINAL_DEF))"; fi; exit $$status
+
+# histogram counts preloaded near 2^46 - 1 in the bank alone, since the top-level bench cannot reach saturation
+HIST_DIR := $(SCRIPTS_DIR)/hist_saturation
+
+hist-saturation:
+	@bash scripts/hist_saturation.sh rtl/hist_bank.sv $(HIST_DIR)
+
+# a copy of the bank whose counts wrap must fail the test
+hist-saturation-bad:
+	@mkdir -p $(HIST_DIR)/bad
+	@sed 's/= &stored ? stored : stored + /= stored + /' rtl/hist_bank.sv > $(HIST_DIR)/bad/hist_bank.sv
+	@! cmp -s rtl/hist_bank.sv $(HIST_DIR)/bad/hist_bank.sv || \
+	  { echo "hist_saturation_bad: FAIL the copy still saturates, the incrementer line has changed"; exit 1; }
+	@bash scripts/hist_saturation.sh $(HIST_DIR)/bad/hist_bank.sv $(HIST_DIR)/bad; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "hist_saturation_bad: wrapping count found"; \
+	  else echo "hist_saturation_bad: FAIL the test did not find the wrapping count (exit $$status)"; exit 1; fi
 
 # hand-off set: the views with the clock report and idle power of the same layout, and a manifest
 HANDOFF_SET := $(CURDIR)/build/handoff
