@@ -226,6 +226,7 @@ clean-flow:
 .PHONY: ci
 ci:
 	signoff run signoff/bourne_avs.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(MAKE) --no-print-directory hist-saturation
 	THREADS=8 bash .ci/flow_check.sh
 
 # project checks beside sign-off

@@ -228,3 +228,31 @@ clock report and the sign-off run. Each was fixed in the design as the table say
      - M7 straps with spaced cuts, and dense M5 and M6 straps over the SRAMs
        (2.8% at the routed layout).
      - sign-off run
+   * - The scan chains were stitched by position before the tree, so 4,524 links
+       joined flops of different units whose clock paths share only the root. The
+       derate opened 32 ps of skew on them, and hold repair put 6,483 buffers on
+       scan inputs (run 11).
+     - medium
+     - The chains are stitched again in leaf order once the tree is built
+       (2,419 hold buffers in all at run 13).
+     - hold census, scan shift
+   * - The platform's ``*xp*`` pattern barred the kit's delay cells, so hold
+       repair built two to four BUFx2 into each monitor input (2,576 buffers).
+     - low
+     - The repairs from the tree on take HB2xp67 to HB4xp67, and not BUFx2 or
+       HB1xp67.
+     - hold census
+   * - Fourteen of the sixteen register-file clock buffers hung on one branch net
+       of their region's tree, which made those pins up to 34 ps late and the
+       skew 52.9 ps at SS (run 11).
+     - medium
+     - Each region's SRAMs get a branch of their own, balanced against the
+       region's flops (31.3 ps at run 14).
+     - clock report
+   * - The analysis draws each register file's power at one point, which drops
+       2.79% on VDD, above the 1.5% share of the block. The standard cells stay
+       within 1.37%.
+     - low
+     - Open. The block meets the 3% limit alone, and the chip grid has 0.21%
+       left above a register file.
+     - sign-off run

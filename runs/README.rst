@@ -18,8 +18,12 @@ cells). Run 10 took a new synthesis of the same RTL that keeps every instantiate
 gate. The choice of the window is recorded in ``window_and_placement.rst``. Run 10 has
 59,963 placed instances (cells and macros, without fill and taps), about 9,700 of them
 hold buffers. Run 11 is run 10 with the repair stage ``eco`` between routing and finish.
-Run 14 gives the SRAMs clock branches of their own and moves the balance's delay buffers
-beside the buffers they delay.
+Runs 12 and 13 cut the hold buffers: the chains are stitched again in leaf order after
+the tree, and hold repair takes the kit's delay cells (``hold_buffers.rst``). Run 14, on
+run 11's flow, gives the SRAMs clock branches of their own and moves the balance's delay
+buffers beside the buffers they delay. Run 15 joins the changes of runs 13 and 14. For
+runs 12, 13 and 15 the slack is sign-off's, at SS and FF over both modes, and the area is
+sign-off's standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +137,24 @@ beside the buffers they delay.
      - 76
      - 0
      - 11,831
+   * - 12
+     - 9f1503d
+     - GDS and views
+     - +21.7
+     - 0
+     - +22.7 / +7.1
+     - 54
+     - 0
+     - 8,616 (cells)
+   * - 13
+     - 0b004fc
+     - GDS and views
+     - +16.5
+     - 0
+     - +23.6 / +7.4
+     - not recorded
+     - 0
+     - not recorded
    * - 14
      - 5723c01
      - GDS and views
@@ -151,6 +173,7 @@ The records below give the failing figures, the cause and the change that follow
 - ``signoff.rst``: the sign-off of runs 8 to 10, with the changes to the supply grid, the
   slew margins and the shift-mode hold.
 - ``eco.rst``: run 11, the repair of the routed layout on its extracted parasitics.
+- ``hold_buffers.rst``: runs 11 to 13 and 15, the hold buffers by cause.
 
 .. image:: layout.png
    :width: 800

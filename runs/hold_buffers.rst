@@ -1,4 +1,4 @@
-Hold buffers, runs 11 to 13
+Hold buffers, runs 11 to 15
 ===========================
 
 Run 11 placed 59,955 standard cells, 9,513 of them hold buffers (instances ``hold*``),
@@ -56,6 +56,8 @@ their lengths, and no chain ends on a synchronizer's first stage. Of 11,773 link
 now join flops of one clock net. From the tree on, the repair may use the delay cells.
 Run 13 also bars BUFx2 and HB1xp67 from the repairs, because the repair inserts the
 smallest cell it may use: HB2xp67 has the area of a BUFx2 and delays 18 ps at FF against 13.
+Run 15 adds the SRAM clock branches of run 14 (``clock_tree.rst``), which bring the SRAM
+clock pins to their region's flops: the SRAM input class falls from 325 endpoints to 208.
 
 The repair margin stays at 10 ps. On run 11, the global-route estimate of hold slack at FF
 and the extracted figure differ by a standard deviation of 4.1 ps over 13,952 endpoints,
@@ -72,31 +74,39 @@ Results
      - run 11
      - run 12
      - run 13
+     - run 15
    * - hold buffers after the tree / at global route / in all
      - 8,321 / 1,191 / 9,513
      - 1,418 / 1,380 / 2,795
      - 1,270 / 1,151 / 2,419
+     - 1,095 / 1,239 / 2,332
    * - scan input class: endpoints, buffers
      - 5,241, 6,483
      - 240, 305
      - 264, 290
+     - 261, 293
    * - input port class: endpoints, buffers
      - 910, 2,576
      - 909, 1,921
      - 904, 1,548
+     - 903, 1,523
    * - SRAM input class: endpoints, buffers
      - 365, 318
      - 373, 268
      - 325, 263
+     - 208, 141
    * - register to register: endpoints, buffers
      - 1,457, 333
      - 1,445, 334
      - 1,533, 354
+     - 1,694, 403
    * - placed standard cells
      - 59,955
      - 53,450
      - 53,177
+     - 53,059
    * - sign-off hold at FF (ps)
      - +3.0
      - +7.1
      - +7.4 (shift), +11.6 (func)
+     - +5.1 (shift), +11.0 (func)

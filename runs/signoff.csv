@@ -7,16 +7,16 @@ bourne_avs,bench_idle_start_ns,34620.6
 bourne_avs,bench_recalibration_cycles,69
 bourne_avs,bench_workload_end_ns,34611.1
 bourne_avs,bench_workload_start_ns,18956.8
-bourne_avs,cell_area_um2,9205.87
+bourne_avs,cell_area_um2,8628.55
 bourne_avs,core_area_um2,19424.2
 bourne_avs,die_area_um2,20067.5
 bourne_avs,excepted_endpoints,702
 bourne_avs,exceptions,26
-bourne_avs,hold_slack_ns,0.002963
+bourne_avs,hold_slack_ns,0.00513
 bourne_avs,max_delays_ns,12.943
 bourne_avs,period_ns,0.943
-bourne_avs,power_mw,99.6323
-bourne_avs,setup_slack_ns,0.020249
+bourne_avs,power_mw,98.8882
+bourne_avs,setup_slack_ns,0.015201
 bourne_avs,synth_cells,44866
 bourne_avs,timed_endpoints,49785
-bourne_avs,wire_length_um,542049
+bourne_avs,wire_length_um,524050
