@@ -436,9 +436,9 @@ SRAM clocked late needs more hold buffers on its inputs.
 
 The sinks of the tree are the clock pins of registers and SRAMs. The clock pins of
 the gates are nodes of the tree, and sign-off times their enables. The window entry
-gates see their edge about 50 ps before their flops. The clock report of the routed
-layout gives 57.3 ps of gate arrival, 302.9 ps of insertion and 31.3 ps of skew at
-SS.
+gates see their edge 40 to 80 ps before their flops. The clock report of the routed
+layout gives 57.4 ps of gate arrival, 303.9 ps of insertion and 32.5 ps of skew at
+SS (run 15).
 
 Gated share and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -735,11 +735,11 @@ standard cells draw what the workload run gives. The static drop limit is 3% of
 each rail. Drops of the block grid and of the chip grid above it add, so the limit
 is shared between the two levels. The block grid is sized to hold its own drop,
 measured from its M9 pins, to half the limit (1.5%), which leaves the other half to
-the chip grid. The standard cells meet that share (0.90% on VDD and 1.37% on VSS in
-run 11), but the register files do not: the analysis draws each one's 1.5 mW at a
-single point of its M4 pins, and that point drops 2.79% on VDD and 2.48% on VSS. The
-block passes the 3% limit alone, and the chip grid has 0.21% left above a register
-file.
+the chip grid. The standard cells meet that share (0.96% on VDD and 1.24% on VSS in
+run 15), but the register files do not: the analysis draws each one's 1.5 mW at a
+single point of its M4 pins, and that point drops 2.79% on VDD and 2.48% on VSS
+(run 15). The block passes the 3% limit alone, and the chip grid has 0.21% left
+above a register file.
 
 Size
 ----
@@ -786,7 +786,7 @@ therefore built as 9 (90.5%), the smallest that meets the 90% target. SLVT cells
 must stay at or below 32% of the cells.
 
 The layout adds the clock tree, the repairs' buffers and the hold buffers to the
-netlist. The planned size is the measured one: about 53,200 placed standard cells
+netlist. The planned size is the measured one: about 53,100 placed standard cells
 and 11 macros at the window of 9, not the 50,000 first estimated. The counts below
 leave out taps, edge cells and fill.
 
@@ -794,7 +794,7 @@ leave out taps, edge cells and fill.
    :header-rows: 1
    :widths: 28 14 12 12 12 22
 
-   * - stage (run 13)
+   * - stage (run 15)
      - standard cells
      - flops
      - clock cells
@@ -813,22 +813,22 @@ leave out taps, edge cells and fill.
      - 0
      - port, slew and setup buffers
    * - clock tree and its repair
-     - 52,142
+     - 51,899
      - 11,791
-     - 1,120
-     - 1,270
+     - 1,128
+     - 1,095
      - trunk, branches and leaves
    * - global route repair
-     - 53,176
+     - 53,058
      - 11,791
-     - 1,120
-     - 2,419
+     - 1,128
+     - 2,332
      - hold margin kept on routed estimates
    * - final
-     - 53,177
+     - 53,059
      - 11,791
-     - 1,120
-     - 2,419
+     - 1,128
+     - 2,332
      - one buffer from the routed repair
 
 Verification

@@ -164,6 +164,15 @@ sign-off's standard-cell area.
      - 57
      - 0
      - 11,836
+   * - 15
+     - 73ab8c5
+     - sign-off
+     - +15.2
+     - 0
+     - +22.4 / +5.1
+     - 41
+     - 0
+     - 8,629 (cells)
 
 The records below give the failing figures, the cause and the change that followed.
 
@@ -178,4 +187,4 @@ The records below give the failing figures, the cause and the change that follow
 .. image:: layout.png
    :width: 800
 
-The picture shows run 10 with its placed cells, the macros and the clock wires.
+The picture shows run 15 with its placed cells, the macros and the clock wires.

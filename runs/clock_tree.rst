@@ -335,3 +335,37 @@ because their 20 um of wire into the channel and the branch route do not speed u
 the cells. The global routes put the SRAMs 3 to 10 ps earlier against their region than
 the extraction does, and a delay buffer is worth about 20 ps, so the balance cannot aim
 closer than that. Sign-off was not run on this layout.
+
+Run 15: the clock report of the closed layout
+---------------------------------------------
+
+Run 15 has the SRAM branches of run 14 and the hold changes of run 13. ``make
+clock-report`` on its extracted SPEF::
+
+    clock_report SS: PASS insertion 303.9 ps (at most 350), skew 32.5 ps (at most 80), gates at most 110 ps, gated share 90.5% (at least 90%)
+    clock_report TT: PASS insertion 230.4 ps (at most 350), skew 29.8 ps (at most 80), ...
+    clock_report FF: PASS insertion 188.2 ps (at most 350), skew 26.3 ps (at most 80), ...
+    enable slack regional gates        6 gates: setup   155.3 (u_hub.u_gate_input.u_icg), hold   345.6 (u_hub.u_gate_hist.u_icg)
+    enable slack capture gates         8 gates: setup     1.4 (u_input.g_core[2].u_capture_gate.u_icg), hold   154.0 (u_input.g_core[1].u_capture_gate.u_icg)
+    enable slack window entry gates  576 gates: setup   266.6 (g_droop[6].u_droop.g_window[4].g_entry[1].u_entry_gate.u_icg), hold   143.9 (g_droop[0].u_droop.g_window[3].g_entry[1].u_entry_gate.u_icg)
+    insertion typical  g_hist[1].u_hist.written_q[4]$_DFF_P_/CLK: trunk 57.4 (1), regional gate 71.5 (1), root and delay 70.9 (3), branch 60.7 (2), leaf gate 0.0 (0), leaf 29.2 (1), sink arrival 289.6
+    insertion latest   u_input.pos_edge[11]$_DFF_P_/CLK: trunk 56.9 (1), regional gate 44.4 (1), root and delay 80.5 (4), branch 77.7 (2), leaf gate 0.0 (0), leaf 44.4 (1), sink arrival 303.9
+
+The enable slacks above are at SS. At FF the report gives hold of
+70.3 ps at the capture gates, 64.1 ps at the window entry gates and 181.5 ps at the
+regional gates. The capture gates' setup of 1.4 ps is the thinnest margin of the block:
+their enable is the OR of a core's ``mon_valid`` inputs, which arrive at half the period,
+and their clock pin sees the edge ahead of the flops behind them (review findings D1 and
+R1). Sign-off reads the same path at +15.2 ps, the worst setup of run 15.
+
+Where the insertion goes. At SS a sink sees about 57 ps of trunk from the port at
+mid-west to the hub, 44 to 72 ps through its regional gate, 60 to 80 ps of root and
+balance delay buffers, 60 to 80 ps of branch and 30 to 45 ps of leaf. The balance
+delays every region to the latest one, which is the droop region with the most sinks
+(6,992) and a branch of four to five levels; in the latest sink's path above, 80.5 ps of
+the 303.9 are the balance's delay buffers and root. If a change needed room under the
+350 ps limit, these would pull it in, each by roughly 10 to 30 ps: a wider fanout or
+BUFx24 branch buffers in the droop region, which removes a level there and lets the
+balance drop delay buffers in every other region; the trunk and the branch roots on M7
+instead of M5; and the hub moved toward the droop region's centre. None was needed, so
+none was run.

@@ -179,4 +179,69 @@ All 96 gate-level runs passed (twelve runs on each netlist, from three random st
 from all ones). The gatesim items failed only with "nothing fails under the pending row
 ... remove the row" for the twelve rows of the routed netlist, which were then removed.
 Slew is at most 0.240 ns at SS, setup +20.2 ps at SS, hold +3.0 ps at FF, drop 2.79%,
-no DRC marker beyond stock. No whole run has been made since the rows were removed.
+no DRC marker beyond stock.
+
+The same layout then passed a whole run from a work tree at commit a538747, with the
+locked limits that carry the outline (``--out build/signoff/run12``, 65 minutes), but
+without the lock check, since the work tree had no lock beside it::
+
+    SIGNOFF PASS bourne_avs: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
+    levels, faults
+
+Run 15
+------
+
+Run 15 is the layout of the closure work: the chains stitched in leaf order after the
+tree, hold repair with the kit's delay cells (``hold_buffers.rst``) and the SRAM clock
+branches (``clock_tree.rst``). ``make signoff SIGNOFF_FLAGS=--record`` ran on it from a
+work tree at commit 73ab8c5, 48 minutes for sign-off and 6 for the project's checks::
+
+    PASS  slack        36 of 36 items passed, 369 s
+    PASS  electrical   13 of 13 items passed, 365 s
+    PASS  drc          3 of 3 items passed, 2328 s
+    PASS  gatesim      24 of 24 items passed, 2397 s
+    PASS  ir           2 of 2 items passed, 2706 s
+    PASS  mutants      2 of 2 items passed, 2718 s
+    SIGNOFF PASS bourne_avs: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+    levels, faults, record
+    clock_report SS: PASS insertion 303.9 ps (at most 350), skew 32.5 ps (at most 80), ...
+    idle_power: PASS idle 3.56% of workload standard-cell power (target: at most 14%)
+    slvt_share: PASS 8.1% SLVT of 53059 standard cells (target: at most 32%)
+    scan_shift: PASS 4608 bits through 18 chains of 11791 flops, 0 mismatches
+    reset_xcheck: PASS 0 unknown control outputs after reset in 3 runs on the RTL and the netlist
+    layout_check: PASS bourne_avs.def held to the floorplan and scan targets
+    hist_saturation: PASS 192 bin reads, 2^46 - 3 plus samples holds at 2^46 - 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 11
+     - run 15
+   * - setup, worst (SS)
+     - +20.2 ps
+     - +15.2 ps (``mon_valid[19]`` to the capture gate of core 2)
+   * - hold, worst (FF)
+     - +3.0 ps
+     - +5.1 ps (shift), +11.0 ps (func)
+   * - static drop, VDD / VSS
+     - 2.79% / 2.48%
+     - 2.79% / 2.48% (cells alone 0.96% / 1.24%)
+   * - power in the workload (TT)
+     - 99.6 mW
+     - 98.9 mW
+   * - standard-cell area
+     - 9,205.9 um2
+     - 8,628.5 um2
+   * - placed standard cells
+     - 59,955
+     - 53,059
+   * - wire length
+     - 542,049 um
+     - 524,050 um
+
+The worst setup path is the capture gate's enable, from a ``mon_valid`` input through
+the OR of the core's valids (review finding D1). The project's clock report, which times
+it with the layout tool on the same SPEF, reads 1.4 ps there, so that margin is the
+thinnest of the block. The lock was not compared in this run; the release run from a
+clean checkout compares it.
