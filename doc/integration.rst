@@ -11,12 +11,12 @@ The behaviour at the ports is defined in the Bourne-AVS interface specification,
 and the implementation in the Bourne-AVS design specification. Every figure below
 names the layout run that gave it. The runs are described in the run records
 (Layout runs, and the records named there). The figures of this document are
-those of run 11, and each is kept in a table with its source so that a later run
+those of run 15, and each is kept in a table with its source so that a later run
 can replace it in place.
 
-The block is not signed off. Run 11 passed every sign-off check except one
-bookkeeping item of the gate-level bench, and no complete sign-off run has been
-made since that item was cleared (Layout runs, Sign-off of the routed layout).
+The block is signed off. Run 15 passed the whole sign-off, and the release run
+rebuilt it from a clean checkout with every sign-off figure equal and passed again
+with the release bars (Layout runs, Release run).
 
 Views
 -----
@@ -96,28 +96,28 @@ Outline and pins
      - source
    * - outline (width x height)
      - 199.26 x 100.71 um
-     - LEF, run 11
+     - LEF, run 15
    * - die area
      - 20,067.5 um2
-     - sign-off, run 11
+     - sign-off, run 15
    * - signal pin layers
      - M5 north and south, M4 east and west
-     - LEF, run 11
+     - LEF, run 15
    * - signal pin shape
      - 0.024 um wide, 0.084 um deep from the edge
-     - LEF, run 11
+     - LEF, run 15
    * - supply pins
      - M9 straps 1.6 um wide from y = 1.071 to 99.639 um, with left edges at
        x = 7.48 + 16k um for VDD (12 straps) and x = 4.28 + 16k um for VSS (13
        straps)
-     - LEF, run 11
+     - LEF, run 15
 
 The LEF obstructs every layer from M1 to M9 over the whole outline, so chip
 routing goes round the block and the chip grid joins it only at the M9 straps.
 Every pin is drawn on the edge of the outline, and each must be reached from
 outside on its own layer.
 
-The spans below are those of the LEF of run 11, along the edge in um from the
+The spans below are those of the LEF of run 15, along the edge in um from the
 south-west corner (x on the north and south edges, y on the east and west edges).
 
 .. list-table::
@@ -182,7 +182,7 @@ then ``mon_edge[m]``, next the eight pins ``mon_valid[8c]`` to
 ``mon_valid[8c+7]``, and last monitors 8c+4 to 8c+7 in the same form. The valid
 pins enable the core's capture gate within the same half cycle, so the monitor
 wiring of each cluster should keep them short. ``mclk`` is centred at y = 50.364
-um (LEF, run 11), at the middle of the west edge.
+um (LEF, run 15), at the middle of the west edge.
 
 Clocks
 ------
@@ -227,27 +227,28 @@ to the mean arrival, which is also the reference of the port delays.
      - skew (ps)
      - source
    * - SS
-     - 273.3
-     - 289.9
-     - 326.1
-     - 52.9
-     - clock report, run 11
+     - 271.5
+     - 289.6
+     - 303.9
+     - 32.5
+     - clock report, run 15
    * - TT
-     - 202.1
-     - 218.7
-     - 244.4
-     - 42.3
-     - clock report, run 11
+     - 200.7
+     - 218.3
+     - 230.4
+     - 29.8
+     - clock report, run 15
    * - FF
-     - 163.0
-     - 178.3
-     - 199.1
-     - 36.1
-     - clock report, run 11
+     - 161.9
+     - 177.9
+     - 188.2
+     - 26.3
+     - clock report, run 15
 
-The six regional gates see the clock at 57.6 to 57.8 ps at SS (clock report, run
-11). The insertion delays of ``pmc_clk`` and ``ring_clk`` are not measured. The
-Liberty models carry them in their clock-to-output and setup arcs.
+The six regional gates see the clock at 56.9 to 57.4 ps at SS (clock report, run
+15). ``pmc_clk`` reaches its registers at a mean of 97.9 ps at SS, 72.4 ps at TT and
+58.6 ps at FF, and ``ring_clk`` at 71.2, 51.5 and 41.2 ps (sign-off, run 15). The
+Liberty models carry these in their clock-to-output and setup arcs.
 
 Port timing
 -----------
@@ -303,8 +304,9 @@ latency ignored, and has no hold check.
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output
 to see 5 fF, so a longer route must be buffered outside the block. Cell and net
 delays are derated by 5% early and late, and the SRAMs by 10%. The routed layout
-meets these constraints with a worst setup slack of +20.2 ps at SS and a worst
-hold slack of +3.0 ps at FF (sign-off, run 11).
+meets these constraints with a worst setup slack of +15.2 ps at SS and a worst
+hold slack of +5.1 ps at FF (sign-off, run 15). The worst setup path is a
+``mon_valid`` input into its core's capture gate.
 
 Resets
 ------
@@ -395,17 +397,17 @@ Each copy has 18 scan chains, each within one clock domain.
      - mclk
      - 727 each
      - yes
-     - scan shift check, run 11
+     - scan shift check, run 15
    * - ``scan_in[16]`` to ``scan_out[16]``
      - pmc_clk
      - 43
      - yes
-     - scan shift check, run 11
+     - scan shift check, run 15
    * - ``scan_in[17]`` to ``scan_out[17]``
      - ring_clk
      - 116
      - no
-     - scan shift check, run 11
+     - scan shift check, run 15
 
 ``scan_mode`` is held at 1 for the whole test. It bypasses the reset
 synchronizers, so the tester drives each domain's reset straight from its pin.
@@ -430,23 +432,23 @@ inside the block.
      - value
      - source
    * - block power in the sustained workload, TT
-     - 99.6 mW
-     - sign-off, run 11
+     - 98.9 mW
+     - sign-off, run 15
    * - standard-cell power in the workload, TT
-     - 27.131 mW
-     - idle power report, run 11
+     - 26.411 mW
+     - idle power report, run 15
    * - standard-cell power at idle (valids low, ring quiet), TT
-     - 0.936 mW
-     - idle power report, run 11
+     - 0.940 mW
+     - idle power report, run 15
    * - idle over workload, standard cells
-     - 3.45% (at most 14%)
-     - idle power report, run 11
+     - 3.56% (at most 14%)
+     - idle power report, run 15
    * - static drop, worst rail (VDD)
      - 2.79% (at most 3%)
-     - sign-off, run 11
+     - sign-off, run 15
    * - static drop, VSS
      - 2.48%
-     - sign-off, run 10
+     - sign-off, run 15
 
 The drop analysis feeds each net at the block's M9 straps and assumes 3 mW for
 each ``fakeram_256x64``, 2 mW for the ``fakeram7_256x32`` and 1.5 mW for each

@@ -183,6 +183,8 @@ The records below give the failing figures, the cause and the change that follow
   slew margins and the shift-mode hold.
 - ``eco.rst``: run 11, the repair of the routed layout on its extracted parasitics.
 - ``hold_buffers.rst``: runs 11 to 13 and 15, the hold buffers by cause.
+- ``release.rst``: the release run, run 15 rebuilt from a clean checkout, with its
+  sign-off, the project's checks and the hand-off manifest.
 
 .. image:: layout.png
    :width: 800
