@@ -22,7 +22,7 @@ it rebuilt every stage from synthesis, ended `SIGNOFF PASS bourne_avs: 29
 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and every
 project check passed (`runs/release.rst`). Its layout is that of run 15, with
 all 119 sign-off figures equal, so the figures below come from commit 7c9367b.
-Release 1.0 is the commit tagged `v1.0`. The table gives each target against
+Release 1.0 is commit a86a8fa, tagged `v1.0`. The table gives each target against
 its measured figure and the run that gave it; the run records are in
 `runs/README.rst`, and the hand-off to chip integration in
 `doc/integration.rst`.
