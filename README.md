@@ -46,7 +46,7 @@ its measured figure and the run that gave it; the run records are in
 | coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.8% lines, 99.1% branches; 30 of 30, 20 of 20 | sign-off release run |
 | scan shift, four-state reset | no mismatch, no unknown output | 18 chains, 0 mismatches; 0 unknown | `make scan-shift`, `make reset-xcheck`, release run |
 | die area (outline frozen with the RTL) | at most 20,068 um2 | 20,067.5 um2 (199.26 x 100.71 um) | sign-off release run |
-| placed instances | about 50,000 (estimate) | 53,059 standard cells and 11 macros, 2,332 of the cells hold buffers | sign-off release run, `make hold-census` |
+| placed instances | about 50,000 (estimate) | 53,059 standard cells and 11 macros, 2,332 of the cells hold buffers | sign-off release run; hold buffers by `make hold-census`, run 15 |
 | signals up to M7, M8 and M9 for power | | signals on M2 to M7 | sign-off release run |
 
 What is closed
