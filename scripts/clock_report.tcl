@@ -108,20 +108,32 @@ while {[llength $pending]} {
 # constraints then follow the built tree.
 set tree_built [expr {$widest <= 64 && $buffers > 0}]
 set ::clock_tree_built $tree_built
+
+proc load_parasitics {} {
+  if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+    return "SPEF [file tail $::env(CLOCK_SPEF)]"
+  } elseif {[[$::port getNet] getWire] ne "NULL"} {
+    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+    return "extracted"
+  }
+  estimate_parasitics -placement
+  return "estimated from placement"
+}
+
+# The input and output delays count from the register nearest the mean clock arrival, which the
+# constraints pick while they are read. The parasitics are loaded first, or that register is chosen
+# from arrivals without wires and can sit well off the mean (7.1 ps late on the monitor valids of run 15
+# at SS). They are loaded again after the constraints, because the output loads set there are only
+# timed once the parasitics are read anew.
+if {$tree_built} {
+  source $platform/setRC.tcl
+  load_parasitics
+}
 read_sdc $::env(MODE_SDC)
 if {$tree_built} {
   set_propagated_clock [all_clocks]
-  source $platform/setRC.tcl
-  if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-    read_spef $::env(CLOCK_SPEF)
-    set parasitics "SPEF [file tail $::env(CLOCK_SPEF)]"
-  } elseif {[[$port getNet] getWire] ne "NULL"} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-    set parasitics "extracted"
-  } else {
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-  }
+  set parasitics [load_parasitics]
 } else {
   set parasitics "none, ideal clocks"
 }
