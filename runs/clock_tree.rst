@@ -356,7 +356,10 @@ The enable slacks above are at SS. At FF the report gives hold of
 regional gates. The capture gates' setup of 1.4 ps is the thinnest margin of the block:
 their enable is the OR of a core's ``mon_valid`` inputs, which arrive at half the period,
 and their clock pin sees the edge ahead of the flops behind them (review findings D1 and
-R1). Sign-off reads the same path at +15.2 ps, the worst setup of run 15.
+R1). Sign-off reads the same path at +15.2 ps, the worst setup of run 15. (Corrected
+later: the 1.4 ps came from a reference register that the clock report picked before
+reading the parasitics; fixed, the report reads 8.5 ps, and the margin is sign-off's
++15.2 ps. See ``runs/capture_gate_setup.rst``.)
 
 Where the insertion goes. At SS a sink sees about 57 ps of trunk from the port at
 mid-west to the hub, 44 to 72 ps through its regional gate, 60 to 80 ps of root and

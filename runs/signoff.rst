@@ -243,5 +243,8 @@ work tree at commit 73ab8c5, 48 minutes for sign-off and 6 for the project's che
 The worst setup path is the capture gate's enable, from a ``mon_valid`` input through
 the OR of the core's valids (review finding D1). The project's clock report, which times
 it with the layout tool on the same SPEF, reads 1.4 ps there, so that margin is the
-thinnest of the block. The lock was not compared in this run; the release run from a
+thinnest of the block. (Corrected later: the clock report picked the input delay's
+reference register before it had read the parasitics; fixed, it reads 8.5 ps, and the
+rest of the gap to +15.2 ps is sign-off's own extraction and a near tie of two reference
+registers. The margin is sign-off's +15.2 ps; see ``runs/capture_gate_setup.rst``.) The lock was not compared in this run; the release run from a
 clean checkout compares it.
