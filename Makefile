@@ -214,7 +214,7 @@ run-power-eco:
 
 # The drop before and after the ECO, at the power of the release sign-off run: in the layout tool, and in
 # the open tool that sign-off runs, which reads the DEF with the layout tool's resistances.
-DROP_DIR := $(SCRIPTS_DIR)/eco_drop
+DROP_DIR = $(SCRIPTS_DIR)/eco_drop
 IR_CAUSE ?= 0
 DROP_POWER ?= $(CURDIR)/build/signoff/full/power/instances.tsv
 DROP_ENV := IR_POWER=$(DROP_POWER) IR_MACRO_MW="fakeram_256x64 3.0 fakeram7_256x32 2.0 fakeregfile_32x46 1.5"
@@ -244,6 +244,25 @@ eco-cuts:
 	  CUTS_DB=$${layout#*:} CUTS_TABLE=$(DROP_DIR)/cuts_$${layout%%:*}.tsv $(PNR_EXE) -exit scripts/ir_cuts.tcl \
 	    > $(DROP_DIR)/cuts_$${layout%%:*}.log 2>&1 || status=1; \
 	  grep -h '^ir_cuts' $(DROP_DIR)/cuts_$${layout%%:*}.log || { echo "ir_cuts $${layout%%:*}: FAIL no verdict"; status=1; }; \
+	done; exit $$status
+
+# The flow's DRC deck on the region of the ECO, release and ECO layouts alike, since sign-off's deck
+# runs on a sample of the die's windows; markers are counted by rule.
+DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_REGION ?= 0 0 56 38
+DRC_DIR = $(SCRIPTS_DIR)/eco_drc
+
+.PHONY: eco-drc
+
+eco-drc:
+	@mkdir -p $(DRC_DIR)
+	@status=0; for layout in release:$(HANDOFF)/bourne_avs.gds eco:$(ECO_HANDOFF)/bourne_avs.gds; do \
+	  name=$${layout%%:*}; \
+	  $$PYTHON_EXE scripts/drc_clip.py clip $${layout#*:} $(DRC_DIR)/$$name.gds $(DRC_REGION) || status=1; \
+	  klayout -b -r $(DRC_DECK) -rd in_gds=$(DRC_DIR)/$$name.gds -rd report_file=$(DRC_DIR)/$$name.lyrdb \
+	    > $(DRC_DIR)/$$name.log 2>&1 || status=1; \
+	  $$PYTHON_EXE scripts/drc_clip.py count $(DRC_DIR)/$$name.lyrdb > $(DRC_DIR)/$$name.tsv || status=1; \
+	  tail -1 $(DRC_DIR)/$$name.tsv | sed "s/^/$$name: /"; \
 	done; exit $$status
 
 # the sign-off command on the release 1.0 layout and on the ECO layout, then the project's own checks of
