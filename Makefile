@@ -265,6 +265,17 @@ eco-drc:
 	  tail -1 $(DRC_DIR)/$$name.tsv | sed "s/^/$$name: /"; \
 	done; exit $$status
 
+# pictures of the supply shapes from M6 up over the ECO's region, release and ECO layouts
+.PHONY: eco-picture
+
+eco-picture:
+	@mkdir -p $(DRC_DIR)
+	@for layout in release:$(HANDOFF)/bourne_avs.def eco:$(ECO_HANDOFF)/bourne_avs.def; do \
+	  QT_QPA_PLATFORM=offscreen LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$${layout#*:} PICTURE_AREA="$(DRC_REGION)" \
+	    PICTURE=$(FLOW_DIR)/supply_$${layout%%:*}.png openroad -no_init -exit flow/picture_supply.tcl \
+	    > $(FLOW_DIR)/supply_$${layout%%:*}.log 2>&1 || { tail -5 $(FLOW_DIR)/supply_$${layout%%:*}.log; exit 1; }; \
+	  echo "eco_picture: $(FLOW_DIR)/supply_$${layout%%:*}.png"; done
+
 # the sign-off command on the release 1.0 layout and on the ECO layout, then the project's own checks of
 # what it does not measure, on the ECO layout; SIGNOFF_FLAGS takes --record after a change of the layout,
 # and --release for a release
