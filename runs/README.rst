@@ -21,9 +21,11 @@ hold buffers. Run 11 is run 10 with the repair stage ``eco`` between routing and
 Runs 12 and 13 cut the hold buffers: the chains are stitched again in leaf order after
 the tree, and hold repair takes the kit's delay cells (``hold_buffers.rst``). Run 14, on
 run 11's flow, gives the SRAMs clock branches of their own and moves the balance's delay
-buffers beside the buffers they delay. Run 15 joins the changes of runs 13 and 14. For
-runs 12, 13 and 15 the slack is sign-off's, at SS and FF over both modes, and the area is
-sign-off's standard-cell area.
+buffers beside the buffers they delay. Run 15 joins the changes of runs 13 and 14. Run 16
+is run 15's routed database with the metal-only ECO of ``make power-eco``, which adds
+supply metal over the register files and routes nothing. For runs 12, 13, 15 and 16 the
+slack is sign-off's, at SS and FF over both modes, and the area is sign-off's
+standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +175,15 @@ sign-off's standard-cell area.
      - 41
      - 0
      - 8,629 (cells)
+   * - 16
+     - 89f8261
+     - metal-only ECO, sign-off
+     - +12.7
+     - 0
+     - +22.4 / +6.3
+     - no routing
+     - 0
+     - 8,629 (cells)
 
 The records below give the failing figures, the cause and the change that followed.
 
@@ -183,10 +194,18 @@ The records below give the failing figures, the cause and the change that follow
   slew margins and the shift-mode hold.
 - ``eco.rst``: run 11, the repair of the routed layout on its extracted parasitics.
 - ``hold_buffers.rst``: runs 11 to 13 and 15, the hold buffers by cause.
-- ``release.rst``: the release run, run 15 rebuilt from a clean checkout, with its
-  sign-off, the project's checks and the hand-off manifest.
+- ``release.rst``: the release runs: run 15 rebuilt from a clean checkout (release 1.0),
+  and run 15 rebuilt with the ECO of run 16 (release 1.1), with their sign-off, the
+  project's checks and the hand-off manifests.
+- ``capture_gate_setup.rst``: the capture gates' enable setup, 1.4 ps in the clock report
+  against +15.2 ps in sign-off on run 15, accounted for and the report fixed.
+- ``power_eco.rst``: run 16, where the register files' drop fell, its trials, and the
+  metal-only ECO with its sign-off.
 
 .. image:: layout.png
    :width: 800
 
-The picture shows run 15 with its placed cells, the macros and the clock wires.
+The picture shows run 16 with its placed cells, the macros and the clock wires; it
+equals run 15's, since the ECO changed only supply metal. ``supply_release.png`` and
+``supply_eco.png`` show the supply shapes from M6 up over the register-file bank in runs
+15 and 16.
