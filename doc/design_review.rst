@@ -249,10 +249,19 @@ clock report and the sign-off run. Each was fixed in the design as the table say
      - Each region's SRAMs get a branch of their own, balanced against the
        region's flops (31.3 ps at run 14).
      - clock report
-   * - The analysis draws each register file's power at one point, which drops
-       2.79% on VDD, above the 1.5% share of the block. The standard cells stay
-       within 1.37%.
-     - low
-     - Open. The block meets the 3% limit alone, and the chip grid has 0.21%
-       left above a register file.
-     - sign-off run
+   * - The register files' feed points drop 2.79% on VDD and 2.48% on VSS (run 15),
+       above the 1.5% share of the block; the standard cells stay within 1.24%.
+       Two thirds of it lies above M6: one M7 strap of each net over each register
+       file, fed over one M8 strap per 16 um.
+     - medium
+     - Release 1.1: a metal-only ECO adds M8 straps over the bank and cut stacks
+       down to the register files' M6 straps; 1.31% VSS and 1.22% VDD (run 16).
+     - sign-off run, ECO configuration
+   * - The capture gates' enable setup read 1.4 ps in the clock report and +15.2 ps
+       in sign-off on run 15. The report picked the monitor inputs' reference
+       register before reading the parasitics.
+     - medium
+     - The report reads the parasitics first (8.5 ps on run 15, 10.8 ps on run 16);
+       sign-off's +12.7 ps on run 16 is the margin, and it moves by up to 2.8 ps with
+       the choice between two registers that tie for the mean clock arrival.
+     - clock report, sign-off run

@@ -718,6 +718,11 @@ Signals use M1 to M7. The supply grid is built from these layers.
      - 0.288
      - 2.7
      - horizontal straps joined to the M7 straps
+   * - M8 over the register files
+     - 2.0
+     - seven straps in the rows between the grid's M8 straps, 1.0 apart
+     - joined to the M9 straps, to the M7 straps and, by stacks of cut arrays where M7 is
+       clear, to the register files' M6 straps (the metal-only ECO of release 1.1)
 
 M8 and M9 carry nothing else. Every pair of layers is joined where they cross, with
 cuts at a pitch of 0.078 um between M6 and M7 and 0.114 um above, because the kit's
@@ -729,17 +734,22 @@ a VDD and a VSS strap over every register file, and 5.4 um does. The drop analys
 feeds each SRAM at one point in the middle of its M4 pins, so the SRAM straps stand on
 either side of that point. With the core straps alone a register file dropped 7.3%.
 
-For the IR analysis the macros draw 3 mW (``fakeram_256x64``), 2 mW
-(``fakeram7_256x32``) and 1.5 mW (``fakeregfile_32x46``), 20 mW in all, and the
-standard cells draw what the workload run gives. The static drop limit is 3% of
-each rail. Drops of the block grid and of the chip grid above it add, so the limit
-is shared between the two levels. The block grid is sized to hold its own drop,
-measured from its M9 pins, to half the limit (1.5%), which leaves the other half to
-the chip grid. The standard cells meet that share (0.96% on VDD and 1.24% on VSS in
-run 15), but the register files do not: the analysis draws each one's 1.5 mW at a
-single point of its M4 pins, and that point drops 2.79% on VDD and 2.48% on VSS
-(run 15). The block passes the 3% limit alone, and the chip grid has 0.21% left
-above a register file.
+For the IR analysis each macro draws the power of its Liberty view in the workload run
+plus 3 mW (``fakeram_256x64``), 2 mW (``fakeram7_256x32``) or 1.5 mW
+(``fakeregfile_32x46``); a register file draws 7.33 mW in all, 10.5 mA. The standard
+cells draw what the workload run gives. The static drop limit is 3% of each rail. Drops
+of the block grid and of the chip grid above it add, so the limit is shared between the
+two levels. The block grid holds its own drop, measured from its M9 pins, to half the
+limit (1.5%), which leaves the other half to the chip grid.
+
+The grid as first built met that share at the standard cells but not at the register
+files, which dropped 2.79% on VDD and 2.48% on VSS in release 1.0 (run 15). Each register
+file took its current through the one M7 strap of each net that crosses it, fed over one
+M8 strap per 16 um from M9 straps up to 9 um away; M8, the M7 strap and the cut array
+between them gave two thirds of the drop (``runs/power_eco.rst``). Release 1.1 adds the
+M8 straps of the table over the register files as a metal-only change of the routed
+layout, and the worst point of the block drops 1.31% (VSS, at a register file) and 1.22%
+on VDD, with the standard cells at 1.23% and 0.72% (sign-off, run 16).
 
 Size
 ----
