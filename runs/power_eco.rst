@@ -404,3 +404,18 @@ changed from ``u_slack.slack[387]`` (clock at 301.2 ps) to
 by 0.03 ps, the near tie that ``runs/capture_gate_setup.rst`` describes, and the path
 starts 2.6 ps later. The frozen check's figures: 0 cells added, removed, resized or moved,
 2 nets rerouted (VDD and VSS).
+
+DRC of the ECO's region
+-----------------------
+
+Sign-off's DRC runs the flow's deck on 44 of the die's 220 windows of 10 um, so it may
+not have looked at the new shapes. ``make eco-drc`` clips x 0 to 56 um and y 0 to 38 um
+(the bank and the straps' east ends) out of the release and the ECO GDS and runs the
+flow's deck on each (22 minutes each). The clips carry markers of their own where the
+clip cuts cells and wells, so the two are compared rule by rule: 4,252 markers in 58
+rules on the release clip and 4,292 on the ECO clip. 56 rules count the same. The 40
+more lie in V6.M7.AUX.2 (28 to 40) and V7.M8.AUX.2 (70 to 98): the deck wants a cut array
+as wide as the metal above it across that metal, which the grid's own arrays do not
+meet either, and both are among the rules that stock blocks break and sign-off does not
+judge. No spacing, width, enclosure or area rule of M6 to M9 or V6 to V8 gained a
+marker.
