@@ -10,20 +10,25 @@ configuration ring, the three clocks and the three resets.
 The behaviour at the ports is defined in the Bourne-AVS interface specification,
 and the implementation in the Bourne-AVS design specification. Every figure below
 names the layout run that gave it. The runs are described in the run records
-(Layout runs, and the records named there). The figures of this document are
-those of run 15, and each is kept in a table with its source so that a later run
-can replace it in place.
+(Layout runs, and the records named there). The block is delivered as release 1.1,
+whose layout is run 16: run 15's routed database with a metal-only ECO that adds
+supply metal over the register files (M8 straps, and cut stacks from M8 down to their
+M6 straps) and changes no cell, pin or signal wire. Figures that the ECO cannot move
+(pins, outline, cell counts, scan) are given from run 15; the others from run 16. Each is
+kept in a table with its source so that a later run can replace it in place.
 
-The block is signed off. Run 15 passed the whole sign-off, and the release run
-rebuilt it from a clean checkout with every sign-off figure equal and passed again
-with the release bars (Layout runs, Release run).
+The block is signed off. The release run rebuilt run 15 from a clean checkout, ran the
+ECO on it, and passed the whole sign-off with the release bars on both the run 15 and
+the run 16 layouts (Layout runs, Release run).
 
 Views
 -----
 
-``make handoff`` rebuilds any stale stage of the layout, runs the clock report,
-the idle power measurement and the read-back check of the views, and copies the
-files below into one folder (``build/handoff``) with ``manifest.txt``. The
+``make handoff`` rebuilds any stale stage of the layout and the ECO, runs the clock
+report, the idle power measurement and the read-back check of the views of the ECO
+layout (run 16), and copies the files below into one folder (``build/handoff``) with
+``manifest.txt``. The LEF of run 16 is the same file as run 15's; the Liberty models,
+the SPEF and the constraints are written again from run 16's parasitics. The
 manifest gives each file's size and SHA-256 and the commit of the sources,
 marked when the work tree had uncommitted changes. The goal fails, and writes no
 manifest, when a file is missing or empty or when a report is older than the
@@ -227,26 +232,26 @@ to the mean arrival, which is also the reference of the port delays.
      - skew (ps)
      - source
    * - SS
-     - 271.5
+     - 271.8
      - 289.6
      - 303.9
-     - 32.5
-     - clock report, run 15
+     - 32.2
+     - clock report, run 16
    * - TT
-     - 200.7
+     - 200.8
      - 218.3
      - 230.4
-     - 29.8
-     - clock report, run 15
+     - 29.6
+     - clock report, run 16
    * - FF
-     - 161.9
+     - 162.0
      - 177.9
      - 188.2
-     - 26.3
-     - clock report, run 15
+     - 26.2
+     - clock report, run 16
 
 The six regional gates see the clock at 56.9 to 57.4 ps at SS (clock report, run
-15). ``pmc_clk`` reaches its registers at a mean of 97.9 ps at SS, 72.4 ps at TT and
+16). ``pmc_clk`` reaches its registers at a mean of 97.9 ps at SS, 72.4 ps at TT and
 58.6 ps at FF, and ``ring_clk`` at 71.2, 51.5 and 41.2 ps (sign-off, run 15). The
 Liberty models carry these in their clock-to-output and setup arcs.
 
@@ -304,9 +309,12 @@ latency ignored, and has no hold check.
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output
 to see 5 fF, so a longer route must be buffered outside the block. Cell and net
 delays are derated by 5% early and late, and the SRAMs by 10%. The routed layout
-meets these constraints with a worst setup slack of +15.2 ps at SS and a worst
-hold slack of +5.1 ps at FF (sign-off, run 15). The worst setup path is a
-``mon_valid`` input into its core's capture gate.
+meets these constraints with a worst setup slack of +12.7 ps at SS and a worst
+hold slack of +6.3 ps at FF (sign-off, run 16). The worst setup path is a
+``mon_valid`` input into its core's capture gate. Its input delay counts from the
+register nearest the mean clock arrival, and two registers tie for that place within
+0.07 ps with clocks 2.6 ps apart, so this slack moves by that much with any change of
+the tree's mean (+15.2 ps on run 15, with the other register).
 
 Resets
 ------
@@ -433,31 +441,35 @@ inside the block.
      - source
    * - block power in the sustained workload, TT
      - 98.9 mW
-     - sign-off, run 15
+     - sign-off, run 16
    * - standard-cell power in the workload, TT
-     - 26.411 mW
-     - idle power report, run 15
+     - 26.413 mW
+     - idle power report, run 16
    * - standard-cell power at idle (valids low, ring quiet), TT
      - 0.940 mW
-     - idle power report, run 15
+     - idle power report, run 16
    * - idle over workload, standard cells
      - 3.56% (at most 14%)
-     - idle power report, run 15
-   * - static drop, worst rail (VDD)
-     - 2.79% (at most 3%)
-     - sign-off, run 15
-   * - static drop, VSS
-     - 2.48%
-     - sign-off, run 15
+     - idle power report, run 16
+   * - static drop, worst rail (VSS, at a register file)
+     - 1.31% (block share 1.5%, limit 3%)
+     - sign-off, run 16
+   * - static drop, VDD
+     - 1.22%
+     - sign-off, run 16
+   * - static drop at the standard cells, VSS / VDD
+     - 1.23% / 0.72%
+     - drop analysis, run 16
 
-The drop analysis feeds each net at the block's M9 straps and assumes 3 mW for
-each ``fakeram_256x64``, 2 mW for the ``fakeram7_256x32`` and 1.5 mW for each
-``fakeregfile_32x46`` (20 mW for the 11 SRAMs), with the cells at the workload's
-activity. The SRAM figures are assumed, so the drop is an estimate. Drops of the
-block and chip grids add, and the limit of 3% of each rail covers both. The
-design specification (Power grid) gives the block half of it, 1.5%, but the block
-measures 2.79% on its own, which leaves the chip grid 0.21% of VDD down to the M9
-straps while the block's figure stands.
+The drop analysis feeds each net at the block's M9 straps. Each macro draws the
+power of its Liberty view in the workload plus an assumed 3 mW for each
+``fakeram_256x64``, 2 mW for the ``fakeram7_256x32`` and 1.5 mW for each
+``fakeregfile_32x46`` (a register file 7.33 mW in all), with the cells at the
+workload's activity. The SRAM figures are assumed, so the drop is an estimate. Drops
+of the block and chip grids add, and the limit of 3% of each rail covers both. The
+design specification (Power grid) gives the block half of it, 1.5%, and the block
+holds 1.31%, so the chip grid has 1.5% of each rail down to the M9 straps. The M9
+straps and the LEF are the same as release 1.0's.
 
 Not checked at chip level
 -------------------------

@@ -1,5 +1,143 @@
-Release run
-===========
+Release runs
+============
+
+Each release is judged by one run of ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout with an empty ``build/`` folder, followed by ``make handoff``. The release
+itself is the commit that records the run. No release is tagged.
+
+Release 1.1
+-----------
+
+Release 1.1 was judged from a clean checkout of commit dcceb72 with an empty ``build/``
+folder. ``make signoff SIGNOFF_FLAGS=--release`` rebuilt every stage of the release 1.0
+layout from synthesis, ran the metal-only ECO on it (``make power-eco``), ran the whole
+sign-off with the release bars on both configurations, the release 1.0 one on the
+rebuilt run 15 layout and the ECO one on the ECO layout, and then the project's checks
+on the ECO layout; it took 114 minutes in all. ``make handoff`` then wrote the hand-off
+set of the ECO layout.
+
+The rebuilt layouts are runs 15 and 16: the 119 figures of the release 1.0
+configuration equal those of the release sign-off run of run 15, and the 124 figures of
+the ECO configuration those of the sign-off of run 16, each but the RTL simulation time.
+The ECO's DEF is the same file as run 16's (SHA-256 38c419ee...).
+
+Sign-off, release 1.0 configuration, rebuilt run 15
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 61 s
+    PASS  grid         7 of 7 items passed, 80 s
+    PASS  design       14 of 14 items passed, 80 s
+    PASS  size         2 of 2 items passed, 84 s
+    PASS  structure    6 of 6 items passed, 99 s
+    PASS  lvs          7 of 7 items passed, 390 s
+    PASS  parasitics   3 of 3 items passed, 400 s
+    PASS  electrical   13 of 13 items passed, 400 s
+    PASS  corners      11 of 11 items passed, 404 s
+    PASS  slack        36 of 36 items passed, 404 s
+    PASS  equiv        6 of 6 items passed, 422 s
+    PASS  crossings    6 of 6 items passed, 823 s
+    PASS  power        5 of 5 items passed, 1260 s
+    PASS  bench        17 of 17 items passed, 1480 s
+    PASS  ir           2 of 2 items passed, 1482 s
+    PASS  coverage     3 of 3 items passed, 1488 s
+    PASS  macros       15 of 15 items passed, 1706 s
+    PASS  routing      6 of 6 items passed, 1902 s
+    PASS  drc          3 of 3 items passed, 2153 s
+    PASS  gatesim      24 of 24 items passed, 2191 s
+    PASS  rtl          7 of 7 items passed, 2302 s
+    PASS  mutants      2 of 2 items passed, 2522 s
+    PASS  clocks       22 of 22 items passed, 3033 s
+    PASS  constrained  19 of 19 items passed, 3033 s
+    PASS  exceptions   3 of 3 items passed, 3033 s
+    PASS  sdc          22 of 22 items passed, 3036 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS bourne_avs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Sign-off, ECO configuration, run 16
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 73 s
+    PASS  grid         7 of 7 items passed, 85 s
+    PASS  size         2 of 2 items passed, 100 s
+    PASS  structure    6 of 6 items passed, 117 s
+    PASS  design       14 of 14 items passed, 120 s
+    PASS  crossings    6 of 6 items passed, 299 s
+    PASS  equiv        6 of 6 items passed, 348 s
+    PASS  frozen       19 of 19 items passed, 352 s
+    PASS  parasitics   3 of 3 items passed, 359 s
+    PASS  electrical   13 of 13 items passed, 359 s
+    PASS  slack        36 of 36 items passed, 362 s
+    PASS  corners      11 of 11 items passed, 362 s
+    PASS  lvs          7 of 7 items passed, 456 s
+    PASS  routing      6 of 6 items passed, 1526 s
+    PASS  bench        17 of 17 items passed, 1713 s
+    PASS  macros       15 of 15 items passed, 1751 s
+    PASS  coverage     3 of 3 items passed, 2045 s
+    PASS  gatesim      24 of 24 items passed, 2091 s
+    PASS  rtl          7 of 7 items passed, 2112 s
+    PASS  drc          3 of 3 items passed, 2122 s
+    PASS  power        5 of 5 items passed, 2331 s
+    PASS  exceptions   3 of 3 items passed, 2380 s
+    PASS  constrained  19 of 19 items passed, 2381 s
+    PASS  clocks       22 of 22 items passed, 2381 s
+    PASS  sdc          22 of 22 items passed, 2383 s
+    PASS  ir           2 of 2 items passed, 2471 s
+    PASS  mutants      2 of 2 items passed, 2501 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS bourne_avs-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO configuration's own items: ``frozen`` compared the ECO layout with the release
+DEF (0 cells added, removed, resized or moved; 2 nets rerouted, VDD and VSS), ``ir`` found
+1.31% on VSS and 1.22% on VDD, and ``goals`` held the drop to the 1.5% share.
+
+Project checks, ECO layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    clock_report SS: PASS insertion 303.9 ps (at most 350), skew 32.2 ps (at most 80), gates at most 110 ps, gated share 90.5% (at least 90%)
+    clock_report TT: PASS insertion 230.4 ps (at most 350), skew 29.6 ps (at most 80), gates at most 110 ps, gated share 90.5% (at least 90%)
+    clock_report FF: PASS insertion 188.2 ps (at most 350), skew 26.2 ps (at most 80), gates at most 110 ps, gated share 90.5% (at least 90%)
+    idle_power: PASS idle 3.56% of workload standard-cell power (target: at most 14%)
+    slvt_share: PASS 8.1% SLVT of 53059 standard cells (target: at most 32%)
+    scan_shift: PASS 4608 bits through 18 chains of 11791 flops, 0 mismatches (target: no mismatch)
+    reset_xcheck: PASS 0 unknown control outputs after reset in 3 runs on the RTL and the netlist (target: none)
+    layout_check: PASS bourne_avs.def held to the floorplan and scan targets
+    hist_saturation: PASS 192 bin reads, 2^46 - 3 plus samples holds at 2^46 - 1
+
+Hand-off set, ECO layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` read the LEF and both Liberty views of the ECO layout back against the
+RTL ports and the pin plan (``check_views: passed`` at both corners) and wrote
+``build/handoff`` with this manifest. The LEF is the same file as release 1.0's::
+
+    commit dcceb726f9f1f0b5900b8a1e75ba89d15ac00931
+    
+    file                       bytes  sha256
+    bourne_avs.gds          81804616  1e7b60417e7a699fb57368fee448054e59be4c65b0751b2d8d9ce48d052b984b
+    bourne_avs.def          70084767  38c419eeb7987e02d37bd8eb0a83bee7373b8531dcccb56c5a6eea0a0e3cff5c
+    bourne_avs.v             7093972  cc9d317635bfada8f45e98e02fc4c2dfd79eb3db90b01095391ba3c6efac84b5
+    bourne_avs.spef         77703193  8286ca3e9b8ae3ba72044910a0bd1d1597a7a265a3fa169d6b7d4443ea155183
+    bourne_avs.lef            156962  6b60b6db763c742a67a90cacf1eaf2cfc9946edd4f0218f491f0195fbd7e1323
+    bourne_avs_slow.lib      2716255  41eb5813bf12d217a659137717964e6c1f9eaf95ea3657ab3ca60112d1f6fc59
+    bourne_avs_fast.lib      2723573  09052372337c3059a97b51b251628d64aa827170a7e571f4371b9f657383c784
+    bourne_avs_func.sdc       463090  a31e5f502ba3783e105f6c90ce985dbb94a44e8bf84ac33971234f49b4ee4f9b
+    bourne_avs_shift.sdc      464719  94dc6d5b1425b5dbb24ef734da53dde65a0120ee3f7685dcbab54d1d90b1b650
+    clock_report.rst            7911  32bec58c2a06f101740c5a49aef2f8f419f6d4fbfa4c8f303ce3321e6edb17a4
+    idle_power.log              3344  f99a1e96dd47d1c24b0b1c91ffd244ab04fe67656cb9948e248e39e71179237a
+
+Release 1.0
+-----------
+
 
 Release 1.0 was judged from a clean checkout of commit 7c9367b with an empty ``build/``
 folder. ``make signoff SIGNOFF_FLAGS=--release`` rebuilt every stage from synthesis (9
@@ -9,7 +147,7 @@ layout is run 15's: all 119 sign-off figures are equal to run 15's but the RTL
 simulation time, and the layout picture is the same file.
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 
@@ -45,7 +183,7 @@ Sign-off
     SIGNOFF PASS bourne_avs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 ::
 
@@ -60,7 +198,7 @@ Project checks
     hist_saturation: PASS 192 bin reads, 2^46 - 3 plus samples holds at 2^46 - 1
 
 Hand-off set
-------------
+~~~~~~~~~~~~
 
 ``make handoff`` read the LEF and both Liberty views back against the RTL ports and the
 pin plan (``check_views: passed`` at both corners) and wrote ``build/handoff`` with this
