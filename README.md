@@ -33,7 +33,7 @@ Releases
 | release | commit | what changed | sign-off |
 |---|---|---|---|
 | 1.0 | a86a8fa | first signed-off layout (run 15) | release run of commit 7c9367b: `SIGNOFF PASS bourne_avs: 29 passed` |
-| 1.1 | the commit whose message begins "Release 1.1" | metal-only ECO on the 1.0 database: M8 straps and cut stacks over the register files bring the static drop within the block's 1.5% share (run 16) | release run of commit dcceb72: `SIGNOFF PASS bourne_avs: 29 passed` on the rebuilt run 15 and `SIGNOFF PASS bourne_avs-eco: 30 passed` on run 16 (`runs/release.rst`) |
+| 1.1 | 1f84669 | metal-only ECO on the 1.0 database: M8 straps and cut stacks over the register files bring the static drop within the block's 1.5% share (run 16) | release run of commit dcceb72: `SIGNOFF PASS bourne_avs: 29 passed` on the rebuilt run 15 and `SIGNOFF PASS bourne_avs-eco: 30 passed` on run 16 (`runs/release.rst`) |
 
 No release is tagged; each is named by its commit.
 
