@@ -1,6 +1,8 @@
 include tools/tools.mk
 
 FLOW_HOME ?= /opt/orfs/flow
+# the flow configuration reads it too, so the flow runs where it is not set in the environment
+export FLOW_HOME
 THREADS ?= 4
 DROOP_WINDOW ?= $(shell sed -n 's/.*parameter int DROOP_WINDOW = \([0-9]*\).*/\1/p' rtl/bourne_avs.sv)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
