@@ -9,6 +9,28 @@ source $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A trial layout may hold back repair on the nets from named input ports to their first registers, to
+# show what sign-off needs there: the port nets and the nets of the single-output cells they drive stay
+# untouchable through the later repairs.
+if {[info exists ::env(HOLD_HELD_BACK)] && $::env(HOLD_HELD_BACK) ne ""} {
+  set held_nets {}
+  foreach port [get_ports $::env(HOLD_HELD_BACK)] {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+    lappend held_nets $net
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![[$inst getMaster] isSequential] && [llength [lsearch -all -inline [lmap term [$inst getITerms] {$term isOutputSignal}] 1]] == 1} {
+        foreach term [$inst getITerms] {
+          if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend held_nets [$term getNet] }
+        }
+      }
+    }
+  }
+  set held_nets [lsort -unique $held_nets]
+  foreach net $held_nets { $net setDoNotTouch 1 }
+  puts "held back: [llength $held_nets] nets from ports $::env(HOLD_HELD_BACK)"
+}
+
 # setup and hold at both corners
 repair_timing_helper
 detailed_placement
