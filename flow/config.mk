@@ -75,3 +75,7 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 10
+
+# monitor inputs: one delay cell each, sized to the input's hold need after the clock tree
+export PORT_DELAY_PORTS = mon_code* mon_valid* mon_edge*
+export PORT_DELAY_CELLS = HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
