@@ -220,8 +220,10 @@ module bourne_avs #(
     .pos_edge      (pos_edge)
   );
 
+  // The bank is clocked with the calibration region, whose pass is its only writer, so that its flops stand
+  // still while codes stream.
   threshold_bank u_thresh (
-    .clk        (clk_reduce),
+    .clk        (clk_cal),
     .rst        (mclk_rst),
     .wr_en      (thr_wr_en),
     .wr_monitor (thr_wr_monitor),
