@@ -170,121 +170,54 @@ run-finish:
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$(HANDOFF)/bourne_avs.def PICTURE=$(FLOW_DIR)/layout.png \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
-# Metal-only ECO on the released database: M8 straps over the register-file bank with cut stacks down to
-# its M6 grid, then the final report, the GDS, the views and the picture of the changed layout.
-ECO_VARIANT := power_eco
-ECO_RESULTS := $(FLOW_DIR)/orfs/results/asap7/bourne_avs/$(ECO_VARIANT)
-ECO_HANDOFF := $(FLOW_DIR)/handoff_eco
-POWER_ECO_SETTINGS := POWER_ECO_MACRO=fakeregfile_32x46 POWER_ECO_M8_WIDTH=2.0 POWER_ECO_M8_SPACING=1.0 \
-  POWER_ECO_M7_CLEARANCE=0.08 POWER_ECO_STACK_PITCH=0.7 POWER_ECO_NARROW_PAD=0.288 \
-  POWER_ECO_NARROW_CUTS78=2 POWER_ECO_NARROW_CUTS67=3
-ECO_VIEWS := $(addprefix $(ECO_HANDOFF)/bourne_avs,.gds .def .v .spef .lef _slow.lib _fast.lib _func.sdc _shift.sdc)
+VIEWS := $(addprefix $(HANDOFF)/bourne_avs,.gds .def .v .spef .lef _slow.lib _fast.lib _func.sdc _shift.sdc)
 
-.PHONY: power-eco run-power-eco
-
-power-eco: finish
-	$(STAGE) $(STAMPS)/power_eco -i $(ORFS_RESULTS)/6_final.odb -i $(ORFS_RESULTS)/5_route.sdc -i flow/power_eco.tcl \
-	  -i flow/config.mk -i flow/views.tcl -i flow/mode_sdc.tcl -i $(FUNC_SDC) -i $(SHIFT_SDC) -i flow/picture.tcl \
-	  $(addprefix -o ,$(ECO_VIEWS)) -o $(ECO_HANDOFF)/power_eco.tsv -o $(FLOW_DIR)/layout_eco.png -- \
-	  $(MAKE) --no-print-directory run-power-eco REPAIR_DONT_USE='$(REPAIR_DONT_USE)' POWER_ECO_SETTINGS='$(POWER_ECO_SETTINGS)'
-
-run-power-eco:
-	mkdir -p $(ECO_RESULTS) $(ECO_HANDOFF)
-	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(POWER_ECO_SETTINGS) POWER_ECO_DB=$(ORFS_RESULTS)/6_final.odb POWER_ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb \
-	  POWER_ECO_REPORT=$(ECO_HANDOFF)/power_eco.tsv $(PNR_EXE) -exit flow/power_eco.tcl > $(FLOW_DIR)/power_eco.log 2>&1 || \
-	  { tail -20 $(FLOW_DIR)/power_eco.log; exit 1; }
-	@grep -E '^(bank|power_eco)' $(FLOW_DIR)/power_eco.log
-	$(ORFS_LONG) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(ORFS_LONG) FLOW_VARIANT=$(ECO_VARIANT) do-gds
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_HANDOFF)/bourne_avs.gds
-	cp $(ECO_RESULTS)/6_final.def $(ECO_HANDOFF)/bourne_avs.def
-	cp $(ECO_RESULTS)/6_final.v $(ECO_HANDOFF)/bourne_avs.v
-	cp $(ECO_RESULTS)/6_final.spef $(ECO_HANDOFF)/bourne_avs.spef
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEW_LIBS="$$( [ $$corner = slow ] && echo $(SLOW_LIBS) || echo $(FAST_LIBS) )" \
-	    VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_HANDOFF)/bourne_avs.spef VIEW_DIR=$(ECO_HANDOFF) \
-	    $(PNR_EXE) -exit flow/views.tcl > $(FLOW_DIR)/views_eco_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/views_eco_$$corner.log; exit 1; }; \
-	done
-	for mode in func shift; do \
-	  VIEW_LIBS="$(SLOW_LIBS)" VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_HANDOFF)/bourne_avs.spef \
-	    VIEW_SDC=constraints/bourne_avs_$$mode.sdc VIEW_OUT=$(ECO_HANDOFF)/bourne_avs_$$mode.sdc \
-	    $(PNR_EXE) -exit flow/mode_sdc.tcl > $(FLOW_DIR)/mode_sdc_eco_$$mode.log 2>&1 || { tail -20 $(FLOW_DIR)/mode_sdc_eco_$$mode.log; exit 1; }; \
-	done
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$(ECO_HANDOFF)/bourne_avs.def PICTURE=$(FLOW_DIR)/layout_eco.png \
-	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_eco.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_eco.log; exit 1; }
-
-# The drop before and after the ECO, at the power of the release sign-off run: in the layout tool, and in
-# the open tool that sign-off runs, which reads the DEF with the layout tool's resistances.
-DROP_DIR = $(SCRIPTS_DIR)/eco_drop
+# The drop of the final layout by point, and by layer with IR_CAUSE=1, at the power of the sign-off run: in
+# the layout tool, and in the open tool that sign-off runs, which reads the DEF with the layout tool's resistances.
+DROP_DIR = $(SCRIPTS_DIR)/drop
 IR_CAUSE ?= 0
 DROP_POWER ?= $(CURDIR)/build/signoff/full/power/instances.tsv
 DROP_ENV := IR_POWER=$(DROP_POWER) IR_MACRO_MW="fakeram_256x64 3.0 fakeram7_256x32 2.0 fakeregfile_32x46 1.5"
 
-.PHONY: eco-drop
+.PHONY: drop
 
-eco-drop:
+drop:
 	@mkdir -p $(DROP_DIR)
-	@status=0; for layout in release:$(ORFS_RESULTS)/6_final.odb:$(HANDOFF)/bourne_avs.def eco:$(ECO_RESULTS)/6_final.odb:$(ECO_HANDOFF)/bourne_avs.def; do \
-	  name=$${layout%%:*}; paths=$${layout#*:}; db=$${paths%%:*}; def=$${paths#*:}; \
-	  for net in VDD VSS; do \
-	    $(DROP_ENV) IR_NET=$$net IR_DB=$$db IR_DIR=$(DROP_DIR)/$$name/layout_tool IR_CAUSE=$(IR_CAUSE) \
-	      $(PNR_EXE) -threads $(THREADS) -exit scripts/ir_drop.tcl > $(DROP_DIR)/$$name.layout_tool.$$net.log 2>&1 || status=1; \
-	    grep -h '^ir_drop' $(DROP_DIR)/$$name.layout_tool.$$net.log | sed "s/^/$$name layout tool: /" || { echo "ir_drop $$name $$net: FAIL no verdict"; status=1; }; \
-	    $(DROP_ENV) IR_NET=$$net IR_DEF=$$def IR_LEFS="$(CHECK_LEFS)" IR_OHMS_FILE=$(DROP_DIR)/$$name/layout_tool/ohms.txt \
-	      IR_DIR=$(DROP_DIR)/$$name/open IR_CAUSE=$(IR_CAUSE) \
-	      openroad -threads $(THREADS) -exit scripts/ir_drop.tcl > $(DROP_DIR)/$$name.open.$$net.log 2>&1 || status=1; \
-	    grep -h '^ir_drop' $(DROP_DIR)/$$name.open.$$net.log | sed "s/^/$$name open tool: /" || { echo "ir_drop $$name $$net: FAIL no verdict"; status=1; }; \
-	  done; done; exit $$status
-
-# cut arrays and cuts at each via level over each SRAM, before and after the ECO
-.PHONY: eco-cuts
-
-eco-cuts:
-	@mkdir -p $(DROP_DIR)
-	@status=0; for layout in release:$(ORFS_RESULTS)/6_final.odb eco:$(ECO_RESULTS)/6_final.odb; do \
-	  CUTS_DB=$${layout#*:} CUTS_TABLE=$(DROP_DIR)/cuts_$${layout%%:*}.tsv $(PNR_EXE) -exit scripts/ir_cuts.tcl \
-	    > $(DROP_DIR)/cuts_$${layout%%:*}.log 2>&1 || status=1; \
-	  grep -h '^ir_cuts' $(DROP_DIR)/cuts_$${layout%%:*}.log || { echo "ir_cuts $${layout%%:*}: FAIL no verdict"; status=1; }; \
+	@status=0; for net in VDD VSS; do \
+	  $(DROP_ENV) IR_NET=$$net IR_DB=$(FINAL_DB) IR_DIR=$(DROP_DIR)/layout_tool IR_CAUSE=$(IR_CAUSE) \
+	    $(PNR_EXE) -threads $(THREADS) -exit scripts/ir_drop.tcl > $(DROP_DIR)/layout_tool.$$net.log 2>&1 || status=1; \
+	  grep -h '^ir_drop' $(DROP_DIR)/layout_tool.$$net.log | sed "s/^/layout tool: /" || { echo "ir_drop $$net: FAIL no verdict"; status=1; }; \
+	  $(DROP_ENV) IR_NET=$$net IR_DEF=$(FINAL_DEF) IR_LEFS="$(CHECK_LEFS)" IR_OHMS_FILE=$(DROP_DIR)/layout_tool/ohms.txt \
+	    IR_DIR=$(DROP_DIR)/open IR_CAUSE=$(IR_CAUSE) \
+	    openroad -threads $(THREADS) -exit scripts/ir_drop.tcl > $(DROP_DIR)/open.$$net.log 2>&1 || status=1; \
+	  grep -h '^ir_drop' $(DROP_DIR)/open.$$net.log | sed "s/^/open tool: /" || { echo "ir_drop $$net: FAIL no verdict"; status=1; }; \
 	done; exit $$status
 
-# The flow's DRC deck on the region of the ECO, release and ECO layouts alike, since sign-off's deck
-# runs on a sample of the die's windows; markers are counted by rule.
-DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
-DRC_REGION ?= 0 0 56 38
-DRC_DIR = $(SCRIPTS_DIR)/eco_drc
+# A grid script tried on a routed layout of known power: the layout's grid is drawn again and the open
+# tool reads its drop, with the layout tool's resistances from an earlier `make drop`.
+GRID_TRIAL_DEF ?= $(FINAL_DEF)
+GRID_TRIAL_PDN ?= flow/pdn.tcl
+GRID_TRIAL_DIR = $(SCRIPTS_DIR)/grid_trial
 
-.PHONY: eco-drc
+.PHONY: grid-trial
 
-eco-drc:
-	@mkdir -p $(DRC_DIR)
-	@status=0; for layout in release:$(HANDOFF)/bourne_avs.gds eco:$(ECO_HANDOFF)/bourne_avs.gds; do \
-	  name=$${layout%%:*}; \
-	  $$PYTHON_EXE scripts/drc_clip.py clip $${layout#*:} $(DRC_DIR)/$$name.gds $(DRC_REGION) || status=1; \
-	  klayout -b -r $(DRC_DECK) -rd in_gds=$(DRC_DIR)/$$name.gds -rd report_file=$(DRC_DIR)/$$name.lyrdb \
-	    > $(DRC_DIR)/$$name.log 2>&1 || status=1; \
-	  $$PYTHON_EXE scripts/drc_clip.py count $(DRC_DIR)/$$name.lyrdb > $(DRC_DIR)/$$name.tsv || status=1; \
-	  tail -1 $(DRC_DIR)/$$name.tsv | sed "s/^/$$name: /"; \
+grid-trial:
+	@mkdir -p $(GRID_TRIAL_DIR)
+	@test -f $(DROP_DIR)/layout_tool/ohms.txt || { echo "grid_trial: FAIL no $(DROP_DIR)/layout_tool/ohms.txt, run make drop first"; exit 1; }
+	@LEF_FILES="$(CHECK_LEFS)" REGRID_DEF=$(GRID_TRIAL_DEF) REGRID_PDN=$(GRID_TRIAL_PDN) REGRID_OUT=$(GRID_TRIAL_DIR)/regrid.def \
+	  openroad -no_init -exit scripts/regrid.tcl > $(GRID_TRIAL_DIR)/regrid.log 2>&1 || { tail -5 $(GRID_TRIAL_DIR)/regrid.log; exit 1; }
+	@status=0; for net in VDD VSS; do \
+	  $(DROP_ENV) IR_NET=$$net IR_DEF=$(GRID_TRIAL_DIR)/regrid.def IR_LEFS="$(CHECK_LEFS)" IR_OHMS_FILE=$(DROP_DIR)/layout_tool/ohms.txt \
+	    IR_DIR=$(GRID_TRIAL_DIR)/open IR_CAUSE=$(IR_CAUSE) \
+	    openroad -threads $(THREADS) -exit scripts/ir_drop.tcl > $(GRID_TRIAL_DIR)/open.$$net.log 2>&1 || status=1; \
+	  grep -h '^ir_drop' $(GRID_TRIAL_DIR)/open.$$net.log || { echo "ir_drop $$net: FAIL no verdict"; status=1; }; \
 	done; exit $$status
 
-# pictures of the supply shapes from M6 up over the ECO's region, release and ECO layouts
-.PHONY: eco-picture
-
-eco-picture:
-	@mkdir -p $(DRC_DIR)
-	@for layout in release:$(HANDOFF)/bourne_avs.def eco:$(ECO_HANDOFF)/bourne_avs.def; do \
-	  QT_QPA_PLATFORM=offscreen LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$${layout#*:} PICTURE_AREA="$(DRC_REGION)" \
-	    PICTURE=$(FLOW_DIR)/supply_$${layout%%:*}.png openroad -no_init -exit flow/picture_supply.tcl \
-	    > $(FLOW_DIR)/supply_$${layout%%:*}.log 2>&1 || { tail -5 $(FLOW_DIR)/supply_$${layout%%:*}.log; exit 1; }; \
-	  echo "eco_picture: $(FLOW_DIR)/supply_$${layout%%:*}.png"; done
-
-# the sign-off command on the release 1.0 layout and on the ECO layout, then the project's own checks of
-# what it does not measure, on the ECO layout; SIGNOFF_FLAGS takes --record after a change of the layout,
-# and --release for a release
+# the sign-off command on the final layout, then the project's own checks of what it does not measure;
+# SIGNOFF_FLAGS takes --record after a change of the layout, and --release for a release
 SIGNOFF_FLAGS ?=
-signoff: finish power-eco
+signoff: finish
 	@status=0; signoff run signoff/bourne_avs.toml --out build/signoff/full -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	  signoff run signoff/bourne_avs_eco.toml --out build/signoff/eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory project-checks || status=1; exit $$status
 
 # timing of a saved stage, one session a corner: make timing TIMING_STAGE=5_1_grt TIMING_PARASITICS=global_routing
@@ -343,12 +276,11 @@ ci:
 
 # project checks beside sign-off
 SCRIPTS_DIR := $(CURDIR)/build/scripts
-# the ECO layout by default, the release 1.0 layout or an earlier stage by these variables (FINAL_SPEF
-# empty: estimated or extracted)
-FINAL_NETLIST ?= $(ECO_HANDOFF)/bourne_avs.v
-FINAL_DEF ?= $(ECO_HANDOFF)/bourne_avs.def
-FINAL_DB ?= $(ECO_RESULTS)/6_final.odb
-FINAL_SPEF ?= $(ECO_HANDOFF)/bourne_avs.spef
+# the final layout by default, an earlier stage by these variables (FINAL_SPEF empty: estimated or extracted)
+FINAL_NETLIST ?= $(HANDOFF)/bourne_avs.v
+FINAL_DEF ?= $(HANDOFF)/bourne_avs.def
+FINAL_DB ?= $(ORFS_RESULTS)/6_final.odb
+FINAL_SPEF ?= $(HANDOFF)/bourne_avs.spef
 SCAN_RECORD ?= $(FLOW_DIR)/orfs/reports/asap7/bourne_avs/base/scan_chains_cts.txt
 CELL_MODELS := $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE PHYSICAL,$(SCRIPTS_DIR)/cells/$(group)_$(vt).v)) \
   models/fakeram7_256x32.v models/fakeram_256x64.v models/fakeregfile_32x46.v
@@ -425,15 +357,15 @@ hist-saturation-bad:
 
 # hand-off set: the views with the clock report and idle power of the same layout, and a manifest
 HANDOFF_SET := $(CURDIR)/build/handoff
-HANDOFF_VIEWS := $(ECO_VIEWS)
+HANDOFF_VIEWS := $(VIEWS)
 HANDOFF_REPORTS := clock_report.rst=$(SCRIPTS_DIR)/clock_report/clock_report.rst idle_power.log=$(SCRIPTS_DIR)/idle_power/power.log
 VIEW_CHECK := TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef RTL_TOP=rtl/bourne_avs.sv DESIGN=bourne_avs \
   $(PNR_EXE) -exit scripts/check_views.tcl
 
 .PHONY: handoff run-handoff check-views check-views-bad
 
-# the reports run after the ECO, in this order, so that they read the layout that it wrote
-handoff: power-eco
+# the reports run after the layout, in this order, so that they read the layout that it wrote
+handoff: finish
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory idle-power
 	$(MAKE) --no-print-directory check-views
@@ -445,7 +377,7 @@ run-handoff:
 check-views:
 	@mkdir -p $(SCRIPTS_DIR)/check_views
 	@status=0; for corner in slow fast; do \
-	  VIEW_LEF=$(ECO_HANDOFF)/bourne_avs.lef VIEW_LIBERTY=$(ECO_HANDOFF)/bourne_avs_$$corner.lib $(VIEW_CHECK) \
+	  VIEW_LEF=$(HANDOFF)/bourne_avs.lef VIEW_LIBERTY=$(HANDOFF)/bourne_avs_$$corner.lib $(VIEW_CHECK) \
 	    > $(SCRIPTS_DIR)/check_views/$$corner.log 2>&1 || status=1; \
 	  grep -E '^(FAIL|check_views)' $(SCRIPTS_DIR)/check_views/$$corner.log || { echo "check_views $$corner: FAIL no verdict"; status=1; }; \
 	done; exit $$status
@@ -453,7 +385,7 @@ check-views:
 # each copy has one fault that the check must find: a pin moved, a pin removed, an arc removed
 check-views-bad:
 	@mkdir -p $(SCRIPTS_DIR)/check_views/bad
-	@VIEW_DIR=$(ECO_HANDOFF) WORK_DIR=$(SCRIPTS_DIR)/check_views/bad VIEW_CHECK="$(VIEW_CHECK)" bash scripts/check_views_bad.sh
+	@VIEW_DIR=$(HANDOFF) WORK_DIR=$(SCRIPTS_DIR)/check_views/bad VIEW_CHECK="$(VIEW_CHECK)" bash scripts/check_views_bad.sh
 
 # hold buffers by the stage that inserted them and by the endpoints they feed, at FF in each mode
 HOLD_STAGES ?= 3_place 4_1_cts 4_cts 5_1_grt 5_route 5_4_eco 6_final
