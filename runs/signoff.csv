@@ -20,24 +20,3 @@ bourne_avs,setup_slack_ns,0.015201
 bourne_avs,synth_cells,44866
 bourne_avs,timed_endpoints,49785
 bourne_avs,wire_length_um,524050
-bourne_avs-eco,bench_code_to_throttle_cycles,5
-bourne_avs-eco,bench_codes_per_cycle,64
-bourne_avs-eco,bench_cycles,16583
-bourne_avs-eco,bench_idle_end_ns,36978.1
-bourne_avs-eco,bench_idle_start_ns,34620.6
-bourne_avs-eco,bench_recalibration_cycles,69
-bourne_avs-eco,bench_workload_end_ns,34611.1
-bourne_avs-eco,bench_workload_start_ns,18956.8
-bourne_avs-eco,cell_area_um2,8628.55
-bourne_avs-eco,core_area_um2,19424.2
-bourne_avs-eco,die_area_um2,20067.5
-bourne_avs-eco,excepted_endpoints,702
-bourne_avs-eco,exceptions,26
-bourne_avs-eco,hold_slack_ns,0.006316
-bourne_avs-eco,max_delays_ns,12.943
-bourne_avs-eco,period_ns,0.943
-bourne_avs-eco,power_mw,98.8906
-bourne_avs-eco,setup_slack_ns,0.012691
-bourne_avs-eco,synth_cells,44866
-bourne_avs-eco,timed_endpoints,49785
-bourne_avs-eco,wire_length_um,524050

@@ -67,3 +67,17 @@ reason = "request and acknowledge of the four-phase handshakes, and the delayed 
 scheme = "qualified"
 from = ["u_ring.access_addr", "u_ring.access_wdata", "u_ring.access_write", "u_regs.response_rdata", "u_regs.response_status", "u_loop.req_data", "u_pmc.code_data"]
 reason = "held data of the handshakes, taken only after the synchronized request of the same handshake"
+
+# Release 1.2 bars. Sign-off refuses [limits] ir_drop_pct = 1.5 beside the locked limits' 3.0 ("already set,
+# to another value, by an included file"), so the block share of the drop is a goal.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+[[goal]]
+figure = "synth_cells"
+max = 40000
+
+[[goal]]
+figure = "power_mw"
+max = 97.9
