@@ -410,3 +410,6 @@ hold-census:
 	    $(PNR_EXE) -threads $(THREADS) -exit scripts/hold_census.tcl > $(HOLD_DIR)/$$mode.log 2>&1 || status=1; \
 	  grep -E '^hold_census' $(HOLD_DIR)/$$mode.log || { echo "hold_census $$mode: FAIL no verdict"; status=1; }; \
 	  done; exit $$status
+
+# census of polarity inverters, hold buffers and standard-cell power by group
+include scripts/census.mk
