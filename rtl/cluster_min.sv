@@ -66,11 +66,10 @@ module cluster_min (
     end
   end
 
+  // cluster_valid qualifies every reader, so no hold multiplexer
   always_ff @(posedge clk) begin
-    if (sample) begin
-      cluster_slack <= sample_slack;
-      cluster_index <= best[5:0];
-    end
+    cluster_slack <= sample_slack;
+    cluster_index <= best[5:0];
   end
 
   // each core is compared with the period's worst beside the tree, to keep

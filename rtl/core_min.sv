@@ -47,12 +47,11 @@ module core_min (
     end
   end
 
+  // core_valid qualifies every reader, so no hold multiplexer
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      if (best[c][13]) begin
-        core_slack[10*c +: 10] <= best[c][12:3];
-        core_index[3*c +: 3]   <= best[c][2:0];
-      end
+      core_slack[10*c +: 10] <= best[c][12:3];
+      core_index[3*c +: 3]   <= best[c][2:0];
     end
   end
 

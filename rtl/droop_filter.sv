@@ -45,7 +45,7 @@ module droop_filter #(
   for (genvar m = 0; m < 8; m++) begin : g_window
     for (genvar e = 0; e < WINDOW; e++) begin : g_entry
       logic       entry_clk;
-      logic [9:0] entry_q;
+      logic [9:0] entry_q_n;
 
       clock_gate u_entry_gate (
         .clk         (clk),
@@ -54,11 +54,13 @@ module droop_filter #(
         .gated_clk   (entry_clk)
       );
 
+      // the kit's flops give only an inverted output, so the entry keeps the
+      // complement and loads straight from the slack register
       always_ff @(posedge entry_clk) begin
-        entry_q <= sample[10*m +: 10];
+        entry_q_n <= ~sample[10*m +: 10];
       end
 
-      assign window[m][e] = entry_q;
+      assign window[m][e] = ~entry_q_n;
     end
   end
 

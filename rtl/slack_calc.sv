@@ -26,12 +26,10 @@ module slack_calc (
     end
   end
 
+  // slack_valid qualifies every reader, so the stage loads at every open
+  // edge and needs no hold multiplexer
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 64; m++) begin
-      if (pos_valid[m]) begin
-        slack[10*m +: 10] <= difference[10*m +: 10];
-      end
-    end
+    slack <= difference;
   end
 
 endmodule
