@@ -225,6 +225,7 @@ module bourne_avs #(
   threshold_bank u_thresh (
     .clk        (clk_cal),
     .rst        (mclk_rst),
+    .scan_en    (scan_en),
     .wr_en      (thr_wr_en),
     .wr_monitor (thr_wr_monitor),
     .wr_rise    (thr_wr_rise),
