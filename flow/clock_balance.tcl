@@ -28,16 +28,28 @@ proc instance_named {pattern} {
 set trunk [get_nets [[[[instance_named clk_root*] findITerm Y] getNet] getName]]
 unset_dont_touch $trunk
 
-# droop flops without a leaf gate behind the droop gate again
-set direct_buffer [instance_named clk_droop_direct*]
-set direct_input [$direct_buffer findITerm A]
-set droop_net [[[instance_named u_hub.u_gate_droop.u_icg] findITerm GCLK] getNet]
-$direct_buffer setDoNotTouch 0
-$direct_input disconnect
-$direct_input connect $droop_net
-$direct_buffer setDoNotTouch 1
-if {[[$direct_input getNet] getName] ne [$droop_net getName]} {
-  error "the droop flops without a leaf gate are not behind the droop gate"
+# flops without a leaf gate behind their region's gate again
+set direct_buffers {}
+foreach region {input reduce droop hist trace cal} {
+  set direct_buffer ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clk_${region}_direct* [$inst getName]]} {
+      set direct_buffer $inst
+    }
+  }
+  if {$direct_buffer eq ""} {
+    continue
+  }
+  set direct_input [$direct_buffer findITerm A]
+  set gate_net [[[instance_named u_hub.u_gate_$region.u_icg] findITerm GCLK] getNet]
+  $direct_buffer setDoNotTouch 0
+  $direct_input disconnect
+  $direct_input connect $gate_net
+  $direct_buffer setDoNotTouch 1
+  if {[[$direct_input getNet] getName] ne [$gate_net getName]} {
+    error "the $region flops without a leaf gate are not behind the $region gate"
+  }
+  lappend direct_buffers [list $region $direct_buffer]
 }
 
 # An SRAM clock pin loads 25 fF, as much as 40 flops, and the pins of a histogram bank face a channel
@@ -102,8 +114,12 @@ foreach gate [dict keys $macros_of] {
 # roots: {name net leaves pins}, each delayed by buffers in front of its pins. A region's pins are
 # those of its tree on the gate's net, so that the other roots behind the gate keep delays of their own.
 set roots {}
-set direct_leaves [leaf_pins [[$direct_buffer findITerm Y] getNet]]
-set behind_gates [list $direct_buffer]
+set direct_leaves {}
+set behind_gates {}
+foreach entry $direct_buffers {
+  lappend direct_leaves {*}[leaf_pins [[[lindex $entry 1] findITerm Y] getNet]]
+  lappend behind_gates [lindex $entry 1]
+}
 foreach root $sram_roots {
   lappend behind_gates [instance_named [lindex [split [lindex $root 3 0] /] 0]]
 }
@@ -117,7 +133,12 @@ foreach region {input reduce droop hist trace cal} {
   }
   lappend roots [list $region $net [leaf_pins $net [concat $direct_leaves $sram_leaves]] $pins]
 }
-foreach {name pattern} {droop_direct clk_droop_direct* capture {clk_capture[0-9]*} ungated clk_free*} {
+foreach entry $direct_buffers {
+  lassign $entry region buffer
+  set net [[$buffer findITerm Y] getNet]
+  lappend roots [list ${region}_direct $net [leaf_pins $net] [list "[string map {\\ {}} [$buffer getName]]/A"]]
+}
+foreach {name pattern} {capture {clk_capture[0-9]*} ungated clk_free*} {
   set buffer [instance_named $pattern]
   set net [[$buffer findITerm Y] getNet]
   lappend roots [list $name $net [leaf_pins $net] [list "[string map {\\ {}} [$buffer getName]]/A"]]

@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
     lappend regional $inst
   } elseif {[regexp {u_capture_gate\.u_icg$} $name]} {
     lappend capture $inst
-  } elseif {[regexp {u_entry_gate\.u_icg$} $name]} {
+  } elseif {[regexp {u_(entry|word)_gate\.u_icg$} $name]} {
     lappend entry $inst
   }
 }
@@ -95,28 +95,39 @@ foreach inst $capture {
   $inst setDoNotTouch 1
 }
 
-# The droop flops without a leaf gate get their own buffer beside the droop gate, to be delayed to meet
-# the flops behind the leaf gates. The buffer hangs on the trunk while the tree builder works, so that
-# the droop gate's tree serves the leaf gates alone, and is moved behind the gate after the tree.
-foreach inst $regional {
-  if {[string match *u_gate_droop* [$inst getName]]} {
-    set droop_gate $inst
+# In a region with leaf gates (droop windows, threshold words), the flops without a leaf gate get their own
+# buffer beside the region's gate, to be delayed to meet the flops behind the leaf gates. The buffer hangs
+# on the trunk while the tree builder works, so that the gate's tree serves the leaf gates alone, and is
+# moved behind the gate after the tree.
+set direct_buffers {}
+foreach gate $regional {
+  set direct_pins {}
+  set leaf_gates 0
+  foreach iterm [[output_net_of $gate] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {$inst in $entry} {
+      incr leaf_gates
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend direct_pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+    }
   }
-}
-set direct_pins {}
-foreach iterm [[output_net_of $droop_gate] getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && $inst ni $entry} {
-    lappend direct_pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+  if {!$leaf_gates || ![llength $direct_pins]} {
+    continue
   }
+  regexp {u_gate_(\w+)\.} [string map {\\ {}} [$gate getName]] -> region
+  lassign [centre_of $gate] x y
+  set direct [insert_buffer -buffer_cell $::env(CLOCK_BRANCH_CELL) -load_pins $direct_pins \
+    -buffer_name clk_${region}_direct -net_name clk_${region}_direct \
+    -location [list [expr {$x / double($units) + 1.0}] [expr {$y / double($units) + 1.0}]]]
+  set direct_input [[$block findInst [get_full_name $direct]] findITerm A]
+  $direct_input disconnect
+  $direct_input connect $trunk
+  lappend direct_buffers $direct
+  puts "clock trunk: $region region, $leaf_gates leaf gates and [llength $direct_pins] flops without one"
 }
-lassign [centre_of $droop_gate] x y
-set droop_direct [insert_buffer -buffer_cell $::env(CLOCK_BRANCH_CELL) -load_pins $direct_pins \
-  -buffer_name clk_droop_direct -net_name clk_droop_direct \
-  -location [list [expr {$x / double($units) + 1.0}] [expr {$y / double($units) + 1.0}]]]
-set direct_input [[$block findInst [get_full_name $droop_direct]] findITerm A]
-$direct_input disconnect
-$direct_input connect $trunk
 
 # The tree builder clocks the SRAMs about 50 ps ahead of their region's flops. Their clock pins hang on
 # the trunk while the trees are built, and get buffers of their own in the region's tree afterwards.
@@ -136,7 +147,7 @@ foreach inst $regional {
 # arrival inside its budget.
 create_ndr -name clock_trunk -width *2 -spacing *2
 assign_ndr -ndr clock_trunk -net [$trunk getName]
-foreach inst [list $root $free $capture_root $droop_direct] {
+foreach inst [list $root $free $capture_root {*}$direct_buffers] {
   set_dont_touch $inst
 }
 set_dont_touch [get_nets [$trunk getName]]
@@ -200,9 +211,9 @@ foreach inst $entry {
 puts "clock trunk: $spread_gates leaf gates drive their flops through leaf buffers"
 
 # The tree builder makes the trees below these nets only, and the trunk above them stays as built here.
-# The leaf gates of the droop windows drive their ten flops directly and are not listed.
+# The leaf gates drive their flops directly and are not listed.
 set taps {}
-foreach buffer [list $free $capture_root $droop_direct] {
+foreach buffer [list $free $capture_root {*}$direct_buffers] {
   lappend taps [[net_behind $buffer] getName]
 }
 foreach inst $regional {

@@ -54,6 +54,7 @@ foreach region $regions {
 set regional_gates {}
 set capture_gates {}
 set entry_gates {}
+set word_gates {}
 set buffers 0
 set widest 0
 set widest_net ""
@@ -83,6 +84,8 @@ while {[llength $pending]} {
         lappend leaf_gates($region) $iterm
         if {[string match *u_entry_gate* $name]} {
           lappend entry_gates $iterm
+        } elseif {[string match *u_word_gate* $name]} {
+          lappend word_gates $iterm
         }
       }
       lappend pending [list [[$inst findITerm GCLK] getNet] $below]
@@ -141,7 +144,7 @@ if {$tree_built} {
 # Enable slack of the gates, with the constraints' derates. Their clock pins are nodes of the tree and
 # not sinks, and sign-off times their enables, so the figures are given here without a limit.
 set gate_groups [list {regional gates} [lmap entry $regional_gates { lindex $entry 1 }] \
-  {capture gates} $capture_gates {window entry gates} $entry_gates]
+  {capture gates} $capture_gates {window entry gates} $entry_gates {threshold word gates} $word_gates]
 set enable_rows {}
 foreach {group clock_pins} $gate_groups {
   if {![llength $clock_pins]} {
@@ -263,7 +266,7 @@ proc stage_kind {inst last} {
     return trunk
   } elseif {$last} {
     return leaf
-  } elseif {[regexp {^clk_(delay|free|capture|droop_direct|sram_)} $name]} {
+  } elseif {[regexp {^clk_(delay|free|capture|\w+_direct|sram_)} $name]} {
     return {root and delay}
   }
   return branch
