@@ -70,12 +70,16 @@ export CLOCK_TREE_ARGS = $(CLOCK_TREE_TOOL_ARGS) \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # timing repair, in ps; slew and capacitance margins in percent, because extraction read slews up to
-# 7% above the global-route estimates
-export HOLD_SLACK_MARGIN = 10
+# 7% above the global-route estimates. Hold is repaired before routing where the estimates miss it, and
+# its margin is kept by the repair on the routed layout (ECO_HOLD_MARGIN), on extracted parasitics.
+export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 10
 
-# monitor inputs: one delay cell each, sized to the input's hold need after the clock tree
+# monitor inputs: a delay cell each, sized to the hold need after the clock tree and again after routing
 export PORT_DELAY_PORTS = mon_code* mon_valid* mon_edge*
 export PORT_DELAY_CELLS = HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export PORT_DELAY_MARGIN = 10
+# hold margin of the repair on the routed layout, in ps
+export ECO_HOLD_MARGIN = 5

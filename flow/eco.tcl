@@ -8,19 +8,21 @@ foreach library $::env(FAST_LIBS) {
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-source $::env(FUNC_SDC_FILE)
-set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(PLATFORM_DIR)/fastroute.tcl
 set_dont_use $::env(ECO_DONT_USE)
 
-# extracted parasitics
+# extracted parasitics, read before the constraints so that the budgets' reference register is picked
+# from the routed clock wires
 set report_dir $::env(ECO_REPORTS)
 file mkdir $report_dir
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $report_dir/routed.spef
+read_spef $report_dir/routed.spef
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
 read_spef $report_dir/routed.spef
 
 # Sign-off checks slew and load on nets that case analysis holds constant, which the flow's timer
@@ -46,12 +48,15 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# repair
+# repair; the monitor inputs, held since the tree, get their delay cells sized again first
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 $test_ports
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  repair_timing -setup_margin 0 -hold_margin 0
+source [file join [file dirname [info script]] port_delay.tcl]
+port_delay_repair $::env(ECO_HOLD_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $hold_margin} {
+  repair_timing -setup_margin 0 -hold_margin $hold_margin
 }
 
 # changed cells
