@@ -3,7 +3,7 @@ include tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 # the flow configuration reads it too, so the flow runs where it is not set in the environment
 export FLOW_HOME
-THREADS ?= 4
+THREADS ?= 8
 DROOP_WINDOW ?= $(shell sed -n 's/.*parameter int DROOP_WINDOW = \([0-9]*\).*/\1/p' rtl/bourne_avs.sv)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
@@ -89,7 +89,7 @@ ORFS_LONG := $(ORFS) NUM_CORES=$(ROUTE_THREADS) CLOCK_TREE_TOOL_ARGS='$(PNR_CLOC
   DONT_USE_CELLS='$(REPAIR_DONT_USE)'
 HANDOFF := $(FLOW_DIR)/handoff
 CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk flow/layer_rc.tcl flow/clock_trunk.tcl \
-  flow/clock_balance.tcl flow/clock_report.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/shift_hold.tcl flow/export.tcl tools/tools.mk
+  flow/clock_balance.tcl flow/clock_report.tcl flow/post_cts.tcl flow/port_delay.tcl flow/scan_restitch.tcl flow/shift_hold.tcl flow/export.tcl tools/tools.mk
 
 .PHONY: cts globalroute route eco finish signoff timing run-cts run-globalroute run-route run-eco run-finish
 
@@ -123,7 +123,7 @@ run-route:
 
 # repair on the extracted parasitics of the routed layout
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
-ECO_INPUTS := $(ORFS_RESULTS)/5_route.odb $(FUNC_SDC) flow/config.mk flow/layer_rc.tcl flow/eco.tcl flow/export.tcl tools/tools.mk
+ECO_INPUTS := $(ORFS_RESULTS)/5_route.odb $(FUNC_SDC) flow/config.mk flow/layer_rc.tcl flow/eco.tcl flow/port_delay.tcl flow/export.tcl tools/tools.mk
 
 eco: route
 	$(STAGE) $(STAMPS)/eco $(addprefix -i ,$(ECO_INPUTS)) \
@@ -136,6 +136,8 @@ run-eco:
 	  SLEW_MARGIN=$(call flow_setting,SLEW_MARGIN) CAP_MARGIN=$(call flow_setting,CAP_MARGIN) \
 	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 	  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+	  PORT_DELAY_PORTS='$(call flow_setting,PORT_DELAY_PORTS)' PORT_DELAY_CELLS='$(call flow_setting,PORT_DELAY_CELLS)' \
+	  ECO_HOLD_MARGIN=$(call flow_setting,ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) \
 	  $(PNR_EXE) -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
 	@grep -E '^(before|after|changed|rerouted|worst slack)' $(FLOW_DIR)/eco.log
 	EXPORT_DB=$(ORFS_RESULTS)/5_4_eco.odb EXPORT_DEF=$(FLOW_DIR)/eco.def $(EXPORT)
