@@ -265,3 +265,116 @@ clock report and the sign-off run. Each was fixed in the design as the table say
        sign-off's +12.7 ps on run 16 is the margin, and it moves by up to 2.8 ps with
        the choice between two registers that tie for the mean clock arrival.
      - clock report, sign-off run
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2 (area and power recovery) was reviewed against the
+requirements apart from its author, after the census and the power-grid trial and
+before the RTL and constraint changes. V1 to V12 are its findings. Runs 17 to 20 are
+listed in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The power targets need 1.0 mW less. The polarity inverters draw 1.2 mW in the
+       workload, but most of it is the switching of the nets they drive, which stays
+       when QN drives those loads itself, and the monitor-input hold buffers draw
+       0.1 mW. The plan saves 0.2 to 0.3 mW.
+     - high
+     - The threshold bank's 1,024 flops, clocked every cycle and written only by a
+       calibration pass, move to the calibration region's clock and get a clock gate
+       for each monitor's pair of words. Their clock pins were 1.3 mW of run 16's
+       flop power.
+     - idle power and sign-off power of runs 18 to 20
+   * - V2
+     - The synthesized-cell target is out of reach by polarity alone: 44,866 less
+       every inverter behind a QN is still 40,234, and the 640 inverters from the
+       slack register to the window entries also close the slack register's own
+       hold loop.
+     - high
+     - Hold loops go where a clock gate or a load at every edge can replace them:
+       the threshold words, and the slack, core and cluster minima, whose readers
+       all qualify them by their valid bits. The target stays open if this is not
+       enough.
+     - synthesis, sign-off size and goals
+   * - V3
+     - A delay cell in the port buffer of a ``mon_valid`` input also slows the
+       capture-gate enable, the block's worst setup path (+12.7 ps at SS in run 16).
+     - high
+     - An input whose port buffer also feeds logic gets its delay cell before its
+       register loads only; the port buffer stays fast.
+     - sign-off setup at SS, clock report capture-gate row
+   * - V4
+     - No single delay cell covers every input's hold need with the flow's 10 ps
+       margin, so repair would chain buffers again where HB4xp67 is short.
+     - high
+     - The delay cell is the smallest of HB2xp67 to HB4xp67 that meets the margin;
+       what is left is repaired on the routed layout with extracted parasitics.
+     - hold census
+   * - V5
+     - A register renamed for its complement would break the names of the
+       crossing entries in the sign-off configuration.
+     - high
+     - Only the droop window entries hold their complement; no register named in a
+       crossing entry is renamed.
+     - sign-off crossings
+   * - V6
+     - ``[limits] ir_drop_pct = 1.5`` is refused by sign-off beside the locked
+       limits' 3.0.
+     - high
+     - The block share of the drop is a goal of the configuration.
+     - sign-off goals
+   * - V7
+     - The constraints picked the budgets' reference register before the clock
+       wires were estimated, and the placement estimates read the monitor inputs'
+       hold below the extracted figures, so repair chained buffers behind the
+       sized cells.
+     - medium
+     - The clock wires are estimated before the constraints are read again, the
+       delay cells are held against the repair's sizing for area, and the sized
+       inputs wait for the repair on the routed layout.
+     - hold census, sign-off hold at FF
+   * - V8
+     - Nothing shows that release 1.2 behaves like 1.1 at its ports: sign-off
+       compares the 1.2 netlist with the 1.2 RTL, and the locked testbench cannot
+       take new tests for a surviving mutant.
+     - medium
+     - The locked testbench, coverage and mutants run on the 1.2 RTL; registers
+       that now load at every edge are read only behind their valid bits. No
+       port-level proof between the two RTL versions was made, because their
+       registers no longer pair.
+     - bench, coverage, mutants
+   * - V9
+     - The release run fails ``record`` unless the new figures are recorded first;
+       the release 1.0 and 1.1 commits predate the export of ``FLOW_HOME``.
+     - high
+     - A recording run precedes the release run; the README says how to rebuild
+       the older releases.
+     - record, README
+   * - V10
+     - The 2.0 um M8 straps sit at the rules' widest M8 and at the wide-metal
+       spacing, and sign-off's DRC runs on a sample of windows.
+     - medium
+     - The straps keep the spacing that release 1.1's ECO used; the flow's deck on
+       the whole die was not run (open item).
+     - sign-off drc
+   * - V11
+     - Nothing compares the pins of 1.2 with those of 1.1.
+     - medium
+     - The pins come from the unchanged pin script and outline; ``make
+       check-views`` reads the LEF back against the RTL ports and the pin plan.
+     - check-views, layout check
+   * - V12
+     - The plan's figures mixed sign-off's standard-cell power (25.97 mW) with the
+       idle power check's (26.413 mW), and counted inverters twice.
+     - low
+     - Each figure names the tool and run that made it.
+     - run records
