@@ -38,6 +38,11 @@ link_design
 # the regional and capture clock gates are placed by hand and must survive as instantiated
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# The reset synchronizers keep their borders, so that the scan-mode bypass stays a cell of its own that
+# case analysis shuts. Merged into the logic behind it, the bypass let sign-off's crossing check trace
+# mclk_rst_n into 360 functional registers.
+set_dont_touch [get_cells -hierarchical {*u_*_reset_sync *u_*_reset_mclk *u_mclk_reset_pmc *u_mclk_reset_ring}]
+
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 synthesize -stages $results/stages
 
