@@ -48,11 +48,13 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# repair; the monitor inputs, held since the tree, get their delay cells sized again first
+# repair; the monitor inputs, held since the tree, are released for the slew and load repair, and then
+# get their delay cells sized again and are held against the timing repair
 global_route -start_incremental
+source [file join [file dirname [info script]] port_delay.tcl]
+port_delay_release
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 $test_ports
-source [file join [file dirname [info script]] port_delay.tcl]
 port_delay_repair $::env(ECO_HOLD_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $hold_margin} {

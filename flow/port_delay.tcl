@@ -63,46 +63,78 @@ proc port_delay_cells {margin} {
   puts "port delay cells: [join [lmap {cell count} $sized {list $count $cell}] {, }]"
 }
 
-# After routing, each register reached from a port through delay cells and buffers is checked on the
-# extracted parasitics: the cell before it is sized up, or one more cell is put before it.
-proc port_delay_repair {margin} {
-  set changes [dict create]
+# The registers that each port reaches through buffers and delay cells, with those cells and their nets.
+proc port_cones {} {
+  set cones {}
   foreach port [get_ports $::env(PORT_DELAY_PORTS)] {
     set nets [list [get_nets -of_objects $port]]
     set data_pins {}
+    set cells {}
+    set cone_nets {}
     while {[llength $nets]} {
       set nets [lassign $nets net]
+      lappend cone_nets $net
       foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell is_sequential]} {
           lappend data_pins $pin
         } elseif {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+          lappend cells $cell
           lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
         }
       }
     }
+    lappend cones [list $port $data_pins $cells $cone_nets]
+  }
+  return $cones
+}
+
+# Before the routed repair fixes slew and load, the cones are released, so that it may size or buffer a
+# delay cell whose route turned out long.
+proc port_delay_release {} {
+  foreach cone [port_cones] {
+    lassign $cone port data_pins cells nets
+    foreach cell $cells {
+      unset_dont_touch $cell
+    }
+    foreach net $nets {
+      release_net $net
+    }
+  }
+}
+
+# After routing, each register reached from a port through delay cells and buffers is checked on the
+# extracted parasitics: the cell before it is sized up, or one more cell is put before it. The cones are
+# then held again against the timing repair.
+proc port_delay_repair {margin} {
+  set changes [dict create]
+  foreach cone [port_cones] {
+    lassign $cone port data_pins cells nets
     foreach pin $data_pins {
       if {[get_property $pin slack_min] >= $margin} continue
       set net [get_nets -of_objects $pin]
       set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
       set loads [get_pins -of_objects $net -filter "direction == input"]
-      if {[regexp {^(BUF|HB)} [get_property $driver ref_name]] && [llength $loads] == 1} {
-        unset_dont_touch $driver
+      if {[regexp {^HB} [get_property $driver ref_name]] && [llength $loads] == 1} {
         size_delay $driver [get_pins -of_objects $driver -filter "direction == output"] $margin
-        set_dont_touch $driver
         dict incr changes sized
       }
       if {[get_property $pin slack_min] < $margin} {
-        release_net $net
         set name "port_delay_[string map {[ _ ] {}} [get_full_name $port]]"
         set cell [insert_buffer -buffer_cell [lindex $::env(PORT_DELAY_CELLS) 0] -load_pins [list $pin] \
           -buffer_name $name -net_name ${name}_net]
         size_delay $cell [get_pins -of_objects $cell -filter {direction == output}] $margin
-        set_dont_touch $cell
-        hold_net $net
-        hold_net [get_nets -of_objects [get_pins -of_objects $cell -filter {direction == output}]]
         dict incr changes inserted
       }
+    }
+  }
+  foreach cone [port_cones] {
+    lassign $cone port data_pins cells nets
+    foreach cell $cells {
+      set_dont_touch $cell
+    }
+    foreach net $nets {
+      hold_net $net
     }
   }
   puts "port delay repair: [join [lmap {what count} $changes {list $count $what}] {, }]"
