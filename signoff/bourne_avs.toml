@@ -49,7 +49,7 @@ to_ns = "workload_end_ns"
 [[crossing]]
 scheme = "other"
 from = ["mclk_rst_n", "pmc_rst_n", "ring_rst_n"]
-to = ["u_hub.mclk_delay_q", "u_hub.pmc_delay_q", "u_hub.ring_delay_q", "u_ring.access_req", "u_ring.response_ack", "u_ring.send_data_q", "u_ring.send_status_q", "u_ring.state_q", "u_pmc.code_data", "u_pmc.code_req", "u_pmc.have_code_q", "u_pmc.req_ack", "u_pmc.req_valid_q"]
+to = ["u_hub.mclk_delay_q", "u_hub.pmc_delay_q", "u_hub.ring_delay_q", "u_pmc.code_data", "u_pmc.code_req", "u_pmc.have_code_q", "u_pmc.req_ack", "u_pmc.req_valid_q"]
 modes = ["func"]
 reason = "the scan_mode bypass of each reset synchronizer: scan_mode is 0 in func, so the pin reaches these registers only through the synchronizer; in scan test the pin drives the reset directly"
 
