@@ -356,21 +356,23 @@ listed in the run table.
      - The release run fails ``record`` unless the new figures are recorded first;
        the release 1.0 and 1.1 commits predate the export of ``FLOW_HOME``.
      - high
-     - A recording run precedes the release run; the README says how to rebuild
-       the older releases.
+     - A recording run preceded the release run (on run 22); one figure moved with
+       run 23's reset change, failed the release run's record check and was recorded
+       again afterwards. The README says how to rebuild the older releases.
      - record, README
    * - V10
      - The 2.0 um M8 straps sit at the rules' widest M8 and at the wide-metal
        spacing, and sign-off's DRC runs on a sample of windows.
      - medium
-     - The straps keep the spacing that release 1.1's ECO used; the flow's deck on
-       the whole die was not run (open item).
+     - The straps keep the spacing that release 1.1's ECO used; sign-off's DRC
+       passes on run 23, and the flow's deck on the whole die was not run (open item).
      - sign-off drc
    * - V11
      - Nothing compares the pins of 1.2 with those of 1.1.
      - medium
      - The pins come from the unchanged pin script and outline; ``make
-       check-views`` reads the LEF back against the RTL ports and the pin plan.
+       check-views`` reads the LEF back against the RTL ports and the pin plan, and
+       the 1,004 pins and the size of run 23's LEF equal run 16's.
      - check-views, layout check
    * - V12
      - The plan's figures mixed sign-off's standard-cell power (25.97 mW) with the

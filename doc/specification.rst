@@ -133,10 +133,12 @@ cycles, so one edge is left for a wire stage if the east-side routes need it. Th
 hysteresis update runs from the level register back to itself through the
 comparisons with the edge-4 core minimum, in one cycle.
 
-A valid bit travels with every slack and minimum and is the load enable of each
-data stage after edge 2. The valid bits themselves load at every open edge of
-their region, so the edge after a sample loads a 0 and no stage ever takes a
-sample twice. An invalid monitor has no slack and takes part in no minimum,
+A valid bit travels with every slack and minimum. The slack register and the core
+and cluster minima load at every open edge of their region, and their readers take
+them only behind their valid bits; the later stages that must hold a sample (the
+windows, sums, histograms and trace) take the valid bit as their load enable. The
+valid bits themselves load at every open edge of their region, so the edge after a
+sample loads a 0 and no stage ever takes a sample twice. An invalid monitor has no slack and takes part in no minimum,
 window, histogram or trace record.
 
 Histogram loop
@@ -263,8 +265,8 @@ and writes alike, and is forced open by a reset.
      - 2, then 3
    * - reduction
      - ``u_gate_reduce``
-     - thresholds, slack, minimum trees, throttle, cluster minimum, period
-       accumulators and their registers
+     - slack, minimum trees, throttle, cluster minimum, period accumulators and
+       their registers
      - ``v2 | v3 | v4 | v5``, threshold write, loop tick, loop-state clear
      - 3 to 5, then 6
    * - droop
@@ -284,7 +286,8 @@ and writes alike, and is forced open by a reset.
      - 6, then 7
    * - calibration and loop
      - ``u_gate_cal``
-     - ``calibration``, ``volt_loop``, ``CAL_*`` and ``LOOP_*`` registers
+     - ``calibration``, ``volt_loop``, ``CAL_*`` and ``LOOP_*`` registers, and the
+       threshold words, each pair behind a gate that a write or the reset opens
      - change pending or pass active, loop tick, request outstanding
      - as needed
 
@@ -424,8 +427,10 @@ its resistance and, with about a quarter more capacitance, brings the arrival to
 about 97 ps (estimate).
 
 As built, the hub also holds the root buffers of the ungated branch, of the capture
-gates and of the droop region's direct sinks, and every gate is sized to
-``ICGx4_ASAP7_75t_R``. The SRAM clock pins of a region are driven by one buffer per
+gates and of the direct sinks of each region with leaf gates (the droop region with
+its window entry gates, and the calibration region with its 64 threshold word gates),
+and every gate is sized to ``ICGx4_ASAP7_75t_R``. A leaf gate whose flops spread over
+more than 45 um drives them through leaf buffers. The SRAM clock pins of a region are driven by one buffer per
 macro beside its pins, and these buffers hang on a branch buffer of their own that is
 fed from the region's gate and stands beside the root of the region's tree. The
 regions, the SRAM branches and the roots at the hub are balanced against each other
@@ -436,9 +441,9 @@ SRAM clocked late needs more hold buffers on its inputs.
 
 The sinks of the tree are the clock pins of registers and SRAMs. The clock pins of
 the gates are nodes of the tree, and sign-off times their enables. The window entry
-gates see their edge 40 to 80 ps before their flops. The clock report of the routed
-layout gives 57.4 ps of gate arrival, 303.9 ps of insertion and 32.5 ps of skew at
-SS (run 15).
+gates see their edge 40 to 80 ps before their flops. The clock report of the routed layout gives 57.8 ps of gate arrival, 308.5 ps of
+insertion and 42.7 ps of skew at SS (run 23); the latest sinks are flops behind the
+threshold word gates, which drive their flops through a leaf buffer where those spread.
 
 Gated share and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,6 +534,43 @@ so a request that the far side has already seen still carries its data.
 through a reset of the mclk domain alone. It sends the code again when the mclk
 domain leaves reset. That arrival is an operating-point change and starts a pass,
 so the thresholds never stay at their reset value while the PMC holds a voltage.
+
+Constraints
+-----------
+
+The constraints follow the budgets of the specification's limits: each port delay is
+a share of its clock's period counted from the mean clock arrival at the block's
+registers. After the clock tree the constraints take that arrival as the clock pin of
+the register nearest the mean at every corner (``at_mean_arrival``), and before it as
+the ideal clock. The monitor inputs have at most 50% of the mclk period and at least
+0%, the throttle outputs the same, and the PMC, ring and scan ports 40% and 0% of their
+own clock's period.
+
+The minimum of 0% makes the monitor inputs the block's hardest hold paths. The
+reference register's clock path carries the early derate and the capture flop's the
+late one, and the timer gives the reference path of an input delay no reconvergence
+credit against the capture path. On run 16 at FF the reference register saw its
+clock at 156.9 ps and the capture flop of ``mon_code[0]`` at 183.2 ps, against a mean
+of 171.5 ps. With 8 ps of hold uncertainty and 6.1 ps of hold time, an input needs
+about 40 ps from its pin to the flop's D.
+
+That delay is a design element, one cell for each input. After the clock tree the
+port buffer of an input that feeds only capture flops becomes the smallest of
+``HB2xp67``, ``HB3xp67`` and ``HB4xp67`` (33 to 50 ps at FF) that meets hold with 10 ps
+and keeps setup. A ``mon_valid`` input keeps a fast port buffer, because it also
+drives its core's capture-gate enable, the block's worst setup path, and gets its
+cell in front of the capture flop. After routing each cell is sized again on
+extracted parasitics, and where the largest falls short of 5 ps a second cell goes in
+front of the flop. The repairs leave these cells and nets alone.
+
+The constraint's form stays. An input delay given as the mean arrival itself, with
+no reference register, would carry no derate on a reference path, but one number
+cannot serve both corners of the layout tool's two-corner session, so the flow would
+repair hold at SS against the FF mean. A reference register inside each capture rank
+earns no reconvergence credit either, and it would break the 0% bound wherever the
+rank's clock arrives after the mean. The reference therefore stays the register
+nearest the mean, and the capture gates' enable margin moves by up to 2.8 ps with the
+choice between registers that tie for that mean.
 
 Test
 ----
@@ -706,10 +748,14 @@ Signals use M1 to M7. The supply grid is built from these layers.
      - 0.544
      - 10.8
      - vertical straps between M6 and M8
-   * - M8, M9
+   * - M8
+     - 2.0
+     - 6.0
+     - upper straps, 1.0 um apart, the widest M8 and its wide-metal spacing
+   * - M9
      - 1.6
      - 16.0
-     - upper straps, the M9 straps being the block's supply pins
+     - upper straps, which are the block's supply pins
    * - M5 over the SRAMs
      - 0.312
      - 1.536
@@ -718,11 +764,6 @@ Signals use M1 to M7. The supply grid is built from these layers.
      - 0.288
      - 2.7
      - horizontal straps joined to the M7 straps
-   * - M8 over the register files
-     - 2.0
-     - seven straps in the rows between the grid's M8 straps, 1.0 apart
-     - joined to the M9 straps, to the M7 straps and, by stacks of cut arrays where M7 is
-       clear, to the register files' M6 straps (the metal-only ECO of release 1.1)
 
 M8 and M9 carry nothing else. Every pair of layers is joined where they cross, with
 cuts at a pitch of 0.078 um between M6 and M7 and 0.114 um above, because the kit's
@@ -742,14 +783,15 @@ of the block grid and of the chip grid above it add, so the limit is shared betw
 two levels. The block grid holds its own drop, measured from its M9 pins, to half the
 limit (1.5%), which leaves the other half to the chip grid.
 
-The grid as first built met that share at the standard cells but not at the register
-files, which dropped 2.79% on VDD and 2.48% on VSS in release 1.0 (run 15). Each register
-file took its current through the one M7 strap of each net that crosses it, fed over one
-M8 strap per 16 um from M9 straps up to 9 um away; M8, the M7 strap and the cut array
-between them gave two thirds of the drop (``runs/power_eco.rst``). Release 1.1 adds the
-M8 straps of the table over the register files as a metal-only change of the routed
-layout, and the worst point of the block drops 1.31% (VSS, at a register file) and 1.22%
-on VDD, with the standard cells at 1.23% and 0.72% (sign-off, run 16).
+The grid as first built, with M8 at 1.6 um on a 16 um pitch, met that share at the
+standard cells but not at the register files, which dropped 2.79% on VDD and 2.48% on
+VSS in release 1.0 (run 15). Each register file took its current through the one M7
+strap of each net that crosses it, fed over one M8 strap per 16 um from M9 straps up to
+9 um away; M8, the M7 strap and the cut array between them gave two thirds of the drop.
+Release 1.1 added M8 straps over the register files as a metal-only change of the routed
+layout. Because M8 carries no signals, release 1.2 draws M8 as dense as its wide-metal
+spacing allows over the whole core, which serves the register files and the standard
+cells alike and needs no coordinates. On run 23 sign-off reads 1.39% at the worst point, within the block's share.
 
 Size
 ----
@@ -757,7 +799,8 @@ Size
 The plan estimated 42,100 cells and 50,100 placed instances at a window of 16,
 with 21,100 cells in the droop filters. The first synthesis at 943 ps counted
 more, because ASAP7's scan flops have only an inverted output and the
-polarity-keeping synthesis puts an inverter behind most registers.
+polarity-keeping synthesis puts an inverter behind most registers. The counts in
+this table are those of release 1.1's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -795,51 +838,44 @@ flops and the 211 flops of the ungated branch are a fixed count. The window is
 therefore built as 9 (90.5%), the smallest that meets the 90% target. SLVT cells
 must stay at or below 32% of the cells.
 
-The layout adds the clock tree, the repairs' buffers and the hold buffers to the
-netlist. The planned size is the measured one: about 53,100 placed standard cells
-and 11 macros at the window of 9, not the 50,000 first estimated. The counts below
-leave out taps, edge cells and fill.
+A register that holds its value needs a multiplexer from its own output, and with
+the kit's flops and the cells that the platform allows this costs an AO32x1 and an
+INVx1 for every bit. Release 1.2 takes that loop away where the design allows it.
+The slack register and the core and cluster minima are read only behind their valid
+bits, so they load at every open edge of their region. The droop window entries
+store the complement of the slack they load (``entry_q_n``), because the slack flop
+gives only its inverted output and the entries' one reader takes them inverted. The
+threshold words are written only by a calibration pass and sit behind a clock gate
+for each monitor's pair of words (``u_thresh.g_word[m].u_word_gate``) on the
+calibration region's clock. The loops that remain are those of registers that must
+hold between valid samples (the window sums and pointers, the histogram banks, the
+configuration registers and the calibration pipeline), about 2,200 bits.
+
+The layout adds the clock tree, the repairs' buffers and the hold delay to the
+netlist. The counts below leave out taps, edge cells and fill.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 12 12 12 22
+   :widths: 28 18 18 18 18
 
-   * - stage (run 15)
-     - standard cells
-     - flops
-     - clock cells
-     - hold buffers
-     - change
+   * - stage
+     - run 15 (release 1.0, 1.1)
+     - run 23 (release 1.2)
+     - hold buffers, run 15
+     - hold buffers, run 23
    * - synthesis
      - 44,877
-     - 11,791
-     - 590
+     - 42,007
      - 0
-     - netlist of the window of 9
-   * - placement
-     - 50,360
-     - 11,791
-     - 590
      - 0
-     - port, slew and setup buffers
-   * - clock tree and its repair
-     - 51,899
-     - 11,791
-     - 1,128
-     - 1,095
-     - trunk, branches and leaves
-   * - global route repair
-     - 53,058
-     - 11,791
-     - 1,128
-     - 2,332
-     - hold margin kept on routed estimates
    * - final
      - 53,059
-     - 11,791
-     - 1,128
+     - 48,687
      - 2,332
-     - one buffer from the routed repair
+     - 1,189
+
+Release 1.2 also gives each monitor input one delay cell inside that count: 832 port
+buffers are HB2xp67 to HB4xp67, and 10 inputs have a second cell (run 23).
 
 Verification
 ------------

@@ -23,7 +23,11 @@ the tree, and hold repair takes the kit's delay cells (``hold_buffers.rst``). Ru
 run 11's flow, gives the SRAMs clock branches of their own and moves the balance's delay
 buffers beside the buffers they delay. Run 15 joins the changes of runs 13 and 14. Run 16
 is run 15's routed database with the metal-only ECO of ``make power-eco``, which adds
-supply metal over the register files and routes nothing. For runs 12, 13, 15 and 16 the
+supply metal over the register files and routes nothing. Runs 17 to 23 are the new
+layouts of release 1.2 (``release_1_2.rst``); runs 19 to 21 ran on parts of commit
+3e576a4 that were not yet committed, and run 22 on its flow with commit 17f10a9's
+settings, whose comments alone differ. Their hold is the worst over both modes at FF
+where one figure is given, and run 20's figures are the flow's own. For runs 12, 13, 15 and 16 the
 slack is sign-off's, at SS and FF over both modes, and the area is sign-off's
 standard-cell area.
 
@@ -185,6 +189,69 @@ standard-cell area.
      - 0
      - 8,629 (cells)
 
+   * - 17
+     - 199275b
+     - sign-off (slack)
+     - +25.6
+     - 0
+     - -24.9 / -22.9
+     - not recorded
+     - 0
+     - not recorded
+   * - 18
+     - 1d1453e
+     - sign-off (slack)
+     - +22.7
+     - 0
+     - +7.0 (worst)
+     - not recorded
+     - 0
+     - not recorded
+   * - 19
+     - 3e576a4 (part)
+     - sign-off (slack)
+     - +23.6
+     - 0
+     - +4.3 (worst)
+     - not recorded
+     - 0
+     - not recorded
+   * - 20
+     - 3e576a4 (part)
+     - routed repair
+     - +19.2 (flow)
+     - 0
+     - +11.3 (flow)
+     - not recorded
+     - 0
+     - not recorded
+   * - 21
+     - 3e576a4 (part)
+     - sign-off (slack)
+     - +21.7
+     - 0
+     - -0.1 (worst)
+     - not recorded
+     - 0
+     - not recorded
+   * - 22
+     - 17f10a9
+     - sign-off
+     - +27.4
+     - 0
+     - +3.2 (worst)
+     - not recorded
+     - 0
+     - 8,410 (cells)
+   * - 23
+     - 0fb73ac (release run)
+     - sign-off
+     - +27.5
+     - 0
+     - +1.1 (worst)
+     - not recorded
+     - 0
+     - 8,333 (cells)
 The records below give the failing figures, the cause and the change that followed.
 
 - ``clock_tree.rst``: runs 1 to 10 and 14, the mclk trunk, the gates, the balance of the
@@ -201,11 +268,14 @@ The records below give the failing figures, the cause and the change that follow
   against +15.2 ps in sign-off on run 15, accounted for and the report fixed.
 - ``power_eco.rst``: run 16, where the register files' drop fell, its trials, and the
   metal-only ECO with its sign-off.
+- ``census.rst``: run 16's inverters by driver and load, hold buffers by endpoint class
+  and standard-cell power by group, before release 1.2.
+- ``release_1_2.rst``: runs 17 to 23 of release 1.2, the synthesis trials, the monitor
+  inputs' delay cells, the grid trial and the figures against run 16.
 
 .. image:: layout.png
    :width: 800
 
-The picture shows run 16 with its placed cells, the macros and the clock wires; it
-equals run 15's, since the ECO changed only supply metal. ``supply_release.png`` and
-``supply_eco.png`` show the supply shapes from M6 up over the register-file bank in runs
-15 and 16.
+The picture shows run 23, the layout of release 1.2, with its placed cells, the macros
+and the clock wires. ``supply_release.png`` and ``supply_eco.png`` show the supply shapes
+from M6 up over the register-file bank in runs 15 and 16 (release 1.1).

@@ -5,6 +5,103 @@ Each release is judged by one run of ``make signoff SIGNOFF_FLAGS=--release`` fr
 clean checkout with an empty ``build/`` folder, followed by ``make handoff``. The release
 itself is the commit that records the run. No release is tagged.
 
+Release 1.2
+-----------
+
+Release 1.2 was judged from a clean checkout of commit 0fb73ac with an empty ``build/``
+folder. ``make signoff SIGNOFF_FLAGS=--release`` rebuilt every stage from synthesis, ran
+the whole sign-off with the release bars and then the project's checks; it took
+57 minutes in all. ``make handoff`` then wrote the hand-off set. The rebuilt
+layout is run 23 (``release_1_2.rst``). The sign-off ended with the synthesized-cell goal
+open and one record figure stale, so release 1.2 is not signed off with the release bars.
+The stale figure, the count of endpoints that exceptions cover, had been recorded on run
+22, whose reset synchronizers' bypass had merged into the logic behind it; it was recorded
+again on the release layout (``signoff run --only exceptions --record``) afterwards.
+
+Sign-off
+~~~~~~~~
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 54 s
+    PASS  size         2 of 2 items passed, 76 s
+    PASS  grid         7 of 7 items passed, 78 s
+    PASS  design       14 of 14 items passed, 81 s
+    PASS  structure    6 of 6 items passed, 90 s
+    PASS  parasitics   3 of 3 items passed, 375 s
+    PASS  electrical   13 of 13 items passed, 377 s
+    PASS  lvs          7 of 7 items passed, 377 s
+    PASS  slack        36 of 36 items passed, 380 s
+    PASS  corners      11 of 11 items passed, 380 s
+    PASS  equiv        6 of 6 items passed, 548 s
+    PASS  crossings    6 of 6 items passed, 761 s
+    PASS  macros       15 of 15 items passed, 1393 s
+    PASS  routing      6 of 6 items passed, 1827 s
+    PASS  exceptions   3 of 3 items passed, 1913 s
+    PASS  constrained  19 of 19 items passed, 1913 s
+    PASS  clocks       22 of 22 items passed, 1913 s
+    PASS  sdc          22 of 22 items passed, 1915 s
+    PASS  bench        17 of 17 items passed, 2043 s
+    PASS  coverage     3 of 3 items passed, 2061 s
+    PASS  rtl          7 of 7 items passed, 2238 s
+    PASS  gatesim      24 of 24 items passed, 2301 s
+    PASS  drc          3 of 3 items passed, 2323 s
+    PASS  power        5 of 5 items passed, 2503 s
+    PASS  mutants      2 of 2 items passed, 2603 s
+    PASS  ir           2 of 2 items passed, 2645 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        7 of 8 items passed, 0 s
+            fail synth_cells: 41996 (at most 40000) [open: 41,996 cells after synthesis against 40,000 (run 23) after three attempts: synthes...
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       22 of 23 items passed, 0 s
+            fail excepted_endpoints: 622, recorded as 1424 (within 0.02)
+    SIGNOFF FAIL bourne_avs (not signed off): 27 passed; failed: goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Project checks
+~~~~~~~~~~~~~~
+
+::
+
+    clock_report SS: PASS insertion 308.5 ps (at most 350), skew 42.7 ps (at most 80), gates at most 110 ps, gated share 90.5% (at least 90%)
+    clock_report TT: PASS insertion 233.2 ps (at most 350), skew 32.9 ps (at most 80), gates at most 110 ps, gated share 90.5% (at least 90%)
+    clock_report FF: PASS insertion 191.6 ps (at most 350), skew 30.4 ps (at most 80), gates at most 110 ps, gated share 90.5% (at least 90%)
+    workload 18956.8 to 34611.1 ns: 24.237 mW standard cells
+    idle     34620.6 to 36978.1 ns: 0.885 mW standard cells
+    idle_power: PASS idle 3.65% of workload standard-cell power (target: at most 14%)
+    slvt_share: PASS 8.4% SLVT of 48687 standard cells (target: at most 32%)
+    scan_shift: PASS 4608 bits through 18 chains of 11791 flops, 0 mismatches (target: no mismatch)
+    reset_xcheck: PASS 0 unknown control outputs after reset in 3 runs on the RTL and the netlist (target: none)
+    layout_check: PASS bourne_avs.def held to the floorplan and scan targets
+    hist_saturation: PASS 192 bin reads, 2^46 - 3 plus samples holds at 2^46 - 1
+
+Hand-off
+~~~~~~~~
+
+::
+
+    handoff: PASS 11 files in build/handoff, commit 0fb73ac
+    check_views: passed on bourne_avs.lef and bourne_avs_slow.lib
+    check_views: passed on bourne_avs.lef and bourne_avs_fast.lib
+
+    commit 0fb73ace2f059afc61d4560b2fea13057d5a44a1
+
+    file                       bytes  sha256
+    bourne_avs.gds          76939708  c425d2f69614ff6d3a5b3f587644cce306b1bcb69ce137f97ee33d0b15e04d05
+    bourne_avs.def          65933091  2f336ec93d8c7717e132c20437f4dff470627c9177c22068cf0ada15edc0dde7
+    bourne_avs.v             6387387  594cd6739a672d63cdc6f25f19ad408b96b3e98705c0827ec58a10224d9e7c60
+    bourne_avs.spef         72614825  f07d5b5218091362ea172fbc28a1284ad968c68301e44b3c24e840aae7699003
+    bourne_avs.lef            156962  6b60b6db763c742a67a90cacf1eaf2cfc9946edd4f0218f491f0195fbd7e1323
+    bourne_avs_slow.lib      2852741  dc8ae667545702ba12c52e0197fe55542f93e29a99a1cbf4b98426ff95318f7f
+    bourne_avs_fast.lib      2788920  2085c483c5a070cc72425480a1cb4a1b67af1e236445b15acd20025ddfd8355e
+    bourne_avs_func.sdc       516254  3dbf46cfcc1f592300574e71a9acc711ffef2ec08b77af05a65192a672005be3
+    bourne_avs_shift.sdc      518061  120f3021b7420ba9697a5ab8ad53cf3388b1227218d62e00ca8c0a382a509c14
+    clock_report.rst            8486  9b5c27f3b7c5bd772c17ac5de2fdd5a6c1bb64ce2cda240e12ef336a0a1072be
+    idle_power.log              3335  cdd64f3b8f8a3bd40ec6e03c70943089959a001f0627eb543ccac60fbc6d8425
+
 Release 1.1
 -----------
 

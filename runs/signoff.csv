@@ -10,7 +10,7 @@ bourne_avs,bench_workload_start_ns,18956.8
 bourne_avs,cell_area_um2,8410.39
 bourne_avs,core_area_um2,19424.2
 bourne_avs,die_area_um2,20067.5
-bourne_avs,excepted_endpoints,1424
+bourne_avs,excepted_endpoints,622
 bourne_avs,exceptions,26
 bourne_avs,hold_slack_ns,0.003211
 bourne_avs,max_delays_ns,12.943
