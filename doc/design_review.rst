@@ -327,8 +327,8 @@ listed in the run table.
        crossing entry is renamed.
      - sign-off crossings
    * - V6
-     - ``[limits] ir_drop_pct = 1.5`` is refused by sign-off beside the locked
-       limits' 3.0.
+     - ``[limits] ir_drop_pct = 1.5`` cannot stand beside the locked limits' 3.0,
+       since included files add up in sign-off and none overrides another.
      - high
      - The block share of the drop is a goal of the configuration.
      - sign-off goals

@@ -68,8 +68,8 @@ scheme = "qualified"
 from = ["u_ring.access_addr", "u_ring.access_wdata", "u_ring.access_write", "u_regs.response_rdata", "u_regs.response_status", "u_loop.req_data", "u_pmc.code_data"]
 reason = "held data of the handshakes, taken only after the synchronized request of the same handshake"
 
-# Release 1.2 bars. Sign-off refuses [limits] ir_drop_pct = 1.5 beside the locked limits' 3.0 ("already set,
-# to another value, by an included file"), so the block share of the drop is a goal.
+# Release 1.2 bars. Included files add up and none overrides another, so the block's share of the drop
+# (1.5% beside the locked 3.0) is a goal.
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5

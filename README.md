@@ -124,10 +124,10 @@ What is open
   register-to-register, scan and SRAM inputs; the hold census reads most of the
   register-to-register ones as unneeded on the extracted layout), the clock tree and the
   repairs' buffers to the 41,996 synthesized cells.
-- Sign-off refuses `[limits] ir_drop_pct = 1.5` beside the locked limits' 3.0 ("already
-  set, to another value, by an included file"), though `signoff help overview` says that
-  [limits] can tighten a bar. The configuration carries the block's 1.5% share as a
-  goal, which sign-off checks. No pending row is possible, since no check fails.
+- The block's 1.5% share of the static drop is a goal of the configuration. Included files
+  add up in sign-off and none can override another (`signoff help overview`, Configuration),
+  so `[limits] ir_drop_pct = 1.5` cannot stand beside the locked limits' 3.0. That is the
+  command's documented rule, and the goal is the form that holds the share.
 - The capture gates' enable margin still counts from the register nearest the mean clock
   arrival and moves by a few picoseconds with it; the constraint's form stays (design
   specification, Constraints). Sign-off's worst setup is +27.5 ps at SS.
