@@ -5,6 +5,7 @@
   "rtl/sync_2ff.sv",
   "rtl/reset_sync.sv",
   "rtl/clock_gate.sv",
+  "rtl/config_word.sv",
   "rtl/clock_hub.sv",
   "rtl/mon_input.sv",
   "rtl/threshold_bank.sv",

@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
     lappend regional $inst
   } elseif {[regexp {u_capture_gate\.u_icg$} $name]} {
     lappend capture $inst
-  } elseif {[regexp {u_(entry|word)_gate\.u_icg$} $name]} {
+  } elseif {[regexp {\.u_\w+_gate\.u_icg$} $name]} {
     lappend entry $inst
   }
 }
@@ -95,10 +95,10 @@ foreach inst $capture {
   $inst setDoNotTouch 1
 }
 
-# In a region with leaf gates (droop windows, threshold words), the flops without a leaf gate get their own
-# buffer beside the region's gate, to be delayed to meet the flops behind the leaf gates. The buffer hangs
-# on the trunk while the tree builder works, so that the gate's tree serves the leaf gates alone, and is
-# moved behind the gate after the tree.
+# In a region with leaf gates (droop windows and state, threshold and settings words, calibration stages),
+# the flops without a leaf gate get their own buffer beside the region's gate, to be delayed to meet the
+# flops behind the leaf gates. The buffer hangs on the trunk while the tree builder works, so that the
+# gate's tree serves the leaf gates alone, and is moved behind the gate after the tree.
 set direct_buffers {}
 foreach gate $regional {
   set direct_pins {}

@@ -353,6 +353,7 @@ module bourne_avs #(
   calibration u_cal (
     .clk              (clk_cal),
     .rst              (mclk_rst),
+    .scan_en          (scan_en),
     .change           (change),
     .volt_code        (volt_code),
     .band             (cal_band),
@@ -459,6 +460,7 @@ module bourne_avs #(
     .clk_trace         (clk_trace),
     .clk_cal           (clk_cal),
     .rst               (mclk_rst),
+    .scan_en           (scan_en),
     .ring_reset        (ring_reset_mclk),
     .access_req        (access_req),
     .access_addr       (access_addr),

@@ -1,6 +1,7 @@
 module calibration (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        change,
   input  logic [7:0]  volt_code,
   input  logic [1:0]  band,
@@ -94,18 +95,35 @@ module calibration (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (change) begin
-      f_span_q  <= volt_code - vlow[8*band +: 8];
-      f_low_q   <= (volt_code <= vlow[8*band +: 8]);
-      f_high_q  <= (volt_code >= vhigh[8*band +: 8]);
-      f_recip_q <= recip[16*band +: 16];
-    end
-    if (f_step_q[0]) begin
-      f_scaled_q  <= f_product;
-      f_low2_q    <= f_low_q;
-      f_high2_q   <= f_high_q;
-    end
+  // each stage of the pipeline has its own clock gate, so that it holds without a multiplexer
+  logic change_clk;
+  logic scale_clk;
+
+  clock_gate u_change_gate (
+    .clk         (clk),
+    .enable      (change),
+    .test_enable (scan_en),
+    .gated_clk   (change_clk)
+  );
+
+  clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (f_step_q[0]),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge change_clk) begin
+    f_span_q  <= volt_code - vlow[8*band +: 8];
+    f_low_q   <= (volt_code <= vlow[8*band +: 8]);
+    f_high_q  <= (volt_code >= vhigh[8*band +: 8]);
+    f_recip_q <= recip[16*band +: 16];
+  end
+
+  always_ff @(posedge scale_clk) begin
+    f_scaled_q <= f_product;
+    f_low2_q   <= f_low_q;
+    f_high2_q  <= f_high_q;
   end
 
   assign f_product = 20'(({16'd0, f_span_q} * {8'd0, f_recip_q}) >> 4);
@@ -188,29 +206,63 @@ module calibration (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reading) begin
-      read_monitor_q <= monitor_q;
-    end
-    if (read_valid_q) begin
-      a_monitor_q   <= read_monitor_q;
-      a_low_rise_q  <= ram_rdata[7:0];
-      a_low_fall_q  <= ram_rdata[15:8];
-      a_span_rise_q <= $signed({1'b0, ram_rdata[23:16]}) - $signed({1'b0, ram_rdata[7:0]});
-      a_span_fall_q <= $signed({1'b0, ram_rdata[31:24]}) - $signed({1'b0, ram_rdata[15:8]});
-    end
-    if (a_valid_q) begin
-      b_monitor_q   <= a_monitor_q;
-      b_low_rise_q  <= a_low_rise_q;
-      b_low_fall_q  <= a_low_fall_q;
-      b_step_rise_q <= a_span_rise_q * $signed({1'b0, f_q});
-      b_step_fall_q <= a_span_fall_q * $signed({1'b0, f_q});
-    end
-    if (b_valid_q) begin
-      thr_wr_monitor <= b_monitor_q;
-      thr_wr_rise    <= threshold(b_low_rise_q, b_step_rise_q, guard);
-      thr_wr_fall    <= threshold(b_low_fall_q, b_step_fall_q, guard);
-    end
+  logic read_clk;
+  logic a_clk;
+  logic b_clk;
+  logic write_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reading),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (read_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (a_clk)
+  );
+
+  clock_gate u_b_gate (
+    .clk         (clk),
+    .enable      (a_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (b_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (b_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_monitor_q <= monitor_q;
+  end
+
+  always_ff @(posedge a_clk) begin
+    a_monitor_q   <= read_monitor_q;
+    a_low_rise_q  <= ram_rdata[7:0];
+    a_low_fall_q  <= ram_rdata[15:8];
+    a_span_rise_q <= $signed({1'b0, ram_rdata[23:16]}) - $signed({1'b0, ram_rdata[7:0]});
+    a_span_fall_q <= $signed({1'b0, ram_rdata[31:24]}) - $signed({1'b0, ram_rdata[15:8]});
+  end
+
+  always_ff @(posedge b_clk) begin
+    b_monitor_q   <= a_monitor_q;
+    b_low_rise_q  <= a_low_rise_q;
+    b_low_fall_q  <= a_low_fall_q;
+    b_step_rise_q <= a_span_rise_q * $signed({1'b0, f_q});
+    b_step_fall_q <= a_span_fall_q * $signed({1'b0, f_q});
+  end
+
+  always_ff @(posedge write_clk) begin
+    thr_wr_monitor <= b_monitor_q;
+    thr_wr_rise    <= threshold(b_low_rise_q, b_step_rise_q, guard);
+    thr_wr_fall    <= threshold(b_low_fall_q, b_step_fall_q, guard);
   end
 
   assign thr_write_soon = b_valid_q;

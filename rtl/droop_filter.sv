@@ -64,15 +64,24 @@ module droop_filter #(
     end
   end
 
-  // the fill count only has to tell a full window, so it is one bit that is
-  // set when the pointer first wraps
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 8; m++) begin
+  // One clock gate per monitor for its pointer, fill bit and sum. The fill count only has to tell a
+  // full window, so it is one bit that is set when the pointer first wraps.
+  for (genvar m = 0; m < 8; m++) begin : g_state
+    logic state_clk;
+
+    clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (rst || sample_valid[m]),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
       if (rst) begin
         write_pointer[m] <= '0;
         full[m]          <= 1'b0;
         sum[m]           <= '0;
-      end else if (sample_valid[m]) begin
+      end else begin
         sum[m] <= sum_next[m];
         if (last_entry[m]) begin
           write_pointer[m] <= '0;

@@ -8,6 +8,7 @@ module reg_access
   input  logic               clk_trace,
   input  logic               clk_cal,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               ring_reset,
 
   // access from the ring_clk side
@@ -515,119 +516,252 @@ module reg_access
     endcase
   end
 
+  // Each settings word has a clock gate of its own, so that it holds without a multiplexer. The word
+  // stores the complement, since the flop gives only its inverted output.
+
   // reduction region settings
-  always_ff @(posedge clk_reduce) begin
-    if (rst) begin
-      thr_up1   <= 10'sh200;
-      thr_up2   <= 10'sh200;
-      thr_up3   <= 10'sh200;
-      thr_down1 <= 10'sh200;
-      thr_down2 <= 10'sh200;
-      thr_down3 <= 10'sh200;
-      thr_dwell <= 8'd16;
-    end else if (reg_write) begin
-      case (addr_q)
-        ADDR_THR_UP1:   thr_up1 <= wdata_q[9:0];
-        ADDR_THR_UP2:   thr_up2 <= wdata_q[9:0];
-        ADDR_THR_UP3:   thr_up3 <= wdata_q[9:0];
-        ADDR_THR_DOWN1: thr_down1 <= wdata_q[9:0];
-        ADDR_THR_DOWN2: thr_down2 <= wdata_q[9:0];
-        ADDR_THR_DOWN3: thr_down3 <= wdata_q[9:0];
-        ADDR_THR_DWELL: thr_dwell <= wdata_q[7:0];
-        default: ;
-      endcase
-    end
-  end
+  config_word #(.WIDTH(10), .RESET(10'h200)) u_thr_up1 (
+    .clk     (clk_reduce),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_THR_UP1),
+    .wdata   (wdata_q[9:0]),
+    .q       (thr_up1)
+  );
+
+  config_word #(.WIDTH(10), .RESET(10'h200)) u_thr_up2 (
+    .clk     (clk_reduce),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_THR_UP2),
+    .wdata   (wdata_q[9:0]),
+    .q       (thr_up2)
+  );
+
+  config_word #(.WIDTH(10), .RESET(10'h200)) u_thr_up3 (
+    .clk     (clk_reduce),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_THR_UP3),
+    .wdata   (wdata_q[9:0]),
+    .q       (thr_up3)
+  );
+
+  config_word #(.WIDTH(10), .RESET(10'h200)) u_thr_down1 (
+    .clk     (clk_reduce),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_THR_DOWN1),
+    .wdata   (wdata_q[9:0]),
+    .q       (thr_down1)
+  );
+
+  config_word #(.WIDTH(10), .RESET(10'h200)) u_thr_down2 (
+    .clk     (clk_reduce),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_THR_DOWN2),
+    .wdata   (wdata_q[9:0]),
+    .q       (thr_down2)
+  );
+
+  config_word #(.WIDTH(10), .RESET(10'h200)) u_thr_down3 (
+    .clk     (clk_reduce),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_THR_DOWN3),
+    .wdata   (wdata_q[9:0]),
+    .q       (thr_down3)
+  );
+
+  config_word #(.WIDTH(8), .RESET(8'h10)) u_thr_dwell (
+    .clk     (clk_reduce),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_THR_DWELL),
+    .wdata   (wdata_q[7:0]),
+    .q       (thr_dwell)
+  );
 
   // droop region settings
-  always_ff @(posedge clk_droop) begin
-    if (rst) begin
-      droop_depth <= 8'h20;
-    end else if (reg_write && addr_q == ADDR_DROOP_DEPTH) begin
-      droop_depth <= wdata_q[7:0];
-    end
-  end
+  config_word #(.WIDTH(8), .RESET(8'h20)) u_droop_depth (
+    .clk     (clk_droop),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_DROOP_DEPTH),
+    .wdata   (wdata_q[7:0]),
+    .q       (droop_depth)
+  );
 
   // histogram region settings
-  always_ff @(posedge clk_hist) begin
-    if (rst) begin
-      hist_base  <= '0;
-      hist_shift <= 3'd4;
-      hist_run   <= '0;
-    end else if (reg_write) begin
-      case (addr_q)
-        ADDR_HIST_BASE:  hist_base <= wdata_q[9:0];
-        ADDR_HIST_SHIFT: hist_shift <= wdata_q[2:0];
-        ADDR_HIST_RUN:   hist_run <= wdata_q[7:0];
-        default: ;
-      endcase
-    end
-  end
+  config_word #(.WIDTH(10), .RESET(10'h0)) u_hist_base (
+    .clk     (clk_hist),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_HIST_BASE),
+    .wdata   (wdata_q[9:0]),
+    .q       (hist_base)
+  );
+
+  config_word #(.WIDTH(3), .RESET(3'h4)) u_hist_shift (
+    .clk     (clk_hist),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_HIST_SHIFT),
+    .wdata   (wdata_q[2:0]),
+    .q       (hist_shift)
+  );
+
+  config_word #(.WIDTH(8), .RESET(8'h0)) u_hist_run (
+    .clk     (clk_hist),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_HIST_RUN),
+    .wdata   (wdata_q[7:0]),
+    .q       (hist_run)
+  );
 
   // trace region settings
-  always_ff @(posedge clk_trace) begin
-    if (rst) begin
-      trace_rate  <= '0;
-      trace_mask  <= '0;
-      trace_level <= '0;
-      trace_post  <= 9'd256;
-    end else if (reg_write) begin
-      case (addr_q)
-        ADDR_TRACE_RATE:  trace_rate <= wdata_q[7:0];
-        ADDR_TRACE_MASK:  trace_mask <= wdata_q[2:0];
-        ADDR_TRACE_LEVEL: trace_level <= wdata_q[9:0];
-        ADDR_TRACE_POST:  trace_post <= wdata_q[8:0];
-        default: ;
-      endcase
-    end
-  end
+  config_word #(.WIDTH(8), .RESET(8'h0)) u_trace_rate (
+    .clk     (clk_trace),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_TRACE_RATE),
+    .wdata   (wdata_q[7:0]),
+    .q       (trace_rate)
+  );
+
+  config_word #(.WIDTH(3), .RESET(3'h0)) u_trace_mask (
+    .clk     (clk_trace),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_TRACE_MASK),
+    .wdata   (wdata_q[2:0]),
+    .q       (trace_mask)
+  );
+
+  config_word #(.WIDTH(10), .RESET(10'h0)) u_trace_level (
+    .clk     (clk_trace),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_TRACE_LEVEL),
+    .wdata   (wdata_q[9:0]),
+    .q       (trace_level)
+  );
+
+  config_word #(.WIDTH(9), .RESET(9'h100)) u_trace_post (
+    .clk     (clk_trace),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_TRACE_POST),
+    .wdata   (wdata_q[8:0]),
+    .q       (trace_post)
+  );
 
   // calibration and loop settings
-  always_ff @(posedge clk_cal) begin
-    if (rst) begin
-      cal_band    <= '0;
-      cal_guard   <= '0;
-      loop_enable <= 1'b0;
-      loop_period <= '0;
-      loop_target <= '0;
-      loop_kp     <= '0;
-      loop_ki     <= '0;
-      loop_vbase  <= '0;
-      loop_vmin   <= '0;
-      loop_vmax   <= 8'hff;
-      for (int b = 0; b < 4; b++) begin
-        vlow_q[b]  <= '0;
-        vhigh_q[b] <= '0;
-        recip_q[b] <= '0;
-      end
-    end else if (reg_write) begin
-      case (addr_q)
-        ADDR_CAL_BAND: cal_band <= wdata_q[1:0];
-        ADDR_CAL_GUARD: cal_guard <= wdata_q[7:0];
-        ADDR_LOOP_CTRL: begin
-          loop_enable <= wdata_q[0];
-          loop_period <= wdata_q[12:8];
-        end
-        ADDR_LOOP_TARGET: loop_target <= wdata_q[9:0];
-        ADDR_LOOP_GAIN: begin
-          loop_kp <= wdata_q[3:0];
-          loop_ki <= wdata_q[7:4];
-        end
-        ADDR_LOOP_VBASE: loop_vbase <= wdata_q[7:0];
-        ADDR_LOOP_VMIN: loop_vmin <= wdata_q[7:0];
-        ADDR_LOOP_VMAX: loop_vmax <= wdata_q[7:0];
-        default: begin
-          if (addr_q[15:4] == PAGE_CAL_BANDS) begin
-            case (addr_q[1:0])
-              BAND_VLOW:  vlow_q[band_index] <= wdata_q[7:0];
-              BAND_VHIGH: vhigh_q[band_index] <= wdata_q[7:0];
-              BAND_RECIP: recip_q[band_index] <= wdata_q[15:0];
-              default: ;
-            endcase
-          end
-        end
-      endcase
-    end
+  config_word #(.WIDTH(2), .RESET(2'h0)) u_cal_band (
+    .clk     (clk_cal),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_CAL_BAND),
+    .wdata   (wdata_q[1:0]),
+    .q       (cal_band)
+  );
+
+  config_word #(.WIDTH(8), .RESET(8'h0)) u_cal_guard (
+    .clk     (clk_cal),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_CAL_GUARD),
+    .wdata   (wdata_q[7:0]),
+    .q       (cal_guard)
+  );
+
+  config_word #(.WIDTH(6), .RESET(6'h0)) u_loop_ctrl (
+    .clk     (clk_cal),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_LOOP_CTRL),
+    .wdata   ({wdata_q[12:8], wdata_q[0]}),
+    .q       ({loop_period, loop_enable})
+  );
+
+  config_word #(.WIDTH(10), .RESET(10'h0)) u_loop_target (
+    .clk     (clk_cal),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_LOOP_TARGET),
+    .wdata   (wdata_q[9:0]),
+    .q       (loop_target)
+  );
+
+  config_word #(.WIDTH(8), .RESET(8'h0)) u_loop_gain (
+    .clk     (clk_cal),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_LOOP_GAIN),
+    .wdata   (wdata_q[7:0]),
+    .q       ({loop_ki, loop_kp})
+  );
+
+  config_word #(.WIDTH(8), .RESET(8'h0)) u_loop_vbase (
+    .clk     (clk_cal),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_LOOP_VBASE),
+    .wdata   (wdata_q[7:0]),
+    .q       (loop_vbase)
+  );
+
+  config_word #(.WIDTH(8), .RESET(8'h0)) u_loop_vmin (
+    .clk     (clk_cal),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_LOOP_VMIN),
+    .wdata   (wdata_q[7:0]),
+    .q       (loop_vmin)
+  );
+
+  config_word #(.WIDTH(8), .RESET(8'hff)) u_loop_vmax (
+    .clk     (clk_cal),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .write   (reg_write && addr_q == ADDR_LOOP_VMAX),
+    .wdata   (wdata_q[7:0]),
+    .q       (loop_vmax)
+  );
+
+  for (genvar b = 0; b < 4; b++) begin : g_band_word
+    logic band_hit;
+
+    assign band_hit = reg_write && addr_q[15:4] == PAGE_CAL_BANDS && band_index == 2'(b);
+
+    config_word #(.WIDTH(8), .RESET(8'h0)) u_vlow (
+      .clk     (clk_cal),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .write   (band_hit && addr_q[1:0] == BAND_VLOW),
+      .wdata   (wdata_q[7:0]),
+      .q       (vlow_q[b])
+    );
+
+    config_word #(.WIDTH(8), .RESET(8'h0)) u_vhigh (
+      .clk     (clk_cal),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .write   (band_hit && addr_q[1:0] == BAND_VHIGH),
+      .wdata   (wdata_q[7:0]),
+      .q       (vhigh_q[b])
+    );
+
+    config_word #(.WIDTH(16), .RESET(16'h0)) u_recip (
+      .clk     (clk_cal),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .write   (band_hit && addr_q[1:0] == BAND_RECIP),
+      .wdata   (wdata_q[15:0]),
+      .q       (recip_q[b])
+    );
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_band

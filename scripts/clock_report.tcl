@@ -53,8 +53,17 @@ foreach region $regions {
 }
 set regional_gates {}
 set capture_gates {}
-set entry_gates {}
-set word_gates {}
+# leaf gate groups by name, in the order of the report
+set leaf_groups {
+  {window entry gates} *u_entry_gate*
+  {droop state gates} *u_state_gate*
+  {threshold word gates} u_thresh.*u_word_gate*
+  {settings word gates} u_regs.*u_word_gate*
+  {calibration stage gates} u_cal.u_*_gate*
+}
+foreach {group pattern} $leaf_groups {
+  set group_pins($group) {}
+}
 set buffers 0
 set widest 0
 set widest_net ""
@@ -82,10 +91,16 @@ while {[llength $pending]} {
         lappend capture_gates $iterm
       } else {
         lappend leaf_gates($region) $iterm
-        if {[string match *u_entry_gate* $name]} {
-          lappend entry_gates $iterm
-        } elseif {[string match *u_word_gate* $name]} {
-          lappend word_gates $iterm
+        set grouped 0
+        foreach {group pattern} $leaf_groups {
+          if {[string match $pattern $name]} {
+            lappend group_pins($group) $iterm
+            set grouped 1
+            break
+          }
+        }
+        if {!$grouped} {
+          fail_now "leaf gate $name fits no group of the report"
         }
       }
       lappend pending [list [[$inst findITerm GCLK] getNet] $below]
@@ -143,8 +158,10 @@ if {$tree_built} {
 
 # Enable slack of the gates, with the constraints' derates. Their clock pins are nodes of the tree and
 # not sinks, and sign-off times their enables, so the figures are given here without a limit.
-set gate_groups [list {regional gates} [lmap entry $regional_gates { lindex $entry 1 }] \
-  {capture gates} $capture_gates {window entry gates} $entry_gates {threshold word gates} $word_gates]
+set gate_groups [list {regional gates} [lmap entry $regional_gates { lindex $entry 1 }] {capture gates} $capture_gates]
+foreach {group pattern} $leaf_groups {
+  lappend gate_groups $group $group_pins($group)
+}
 set enable_rows {}
 foreach {group clock_pins} $gate_groups {
   if {![llength $clock_pins]} {
@@ -255,7 +272,7 @@ if {$share < $share_limit} {
 # Insertion by stage, each stage a cell and the wire it drives, for the sink behind a regional gate that
 # is nearest the mean arrival, and for the latest sink. The port's drive and the trunk wire count with
 # the trunk. The roots are the balance's delay buffers and the root buffers of the branches at the hub
-# and of the SRAMs, and a leaf gate is a capture or window entry gate.
+# and of the SRAMs, and a leaf gate is a capture gate or any gate behind a regional one.
 proc stage_kind {inst last} {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {^u_hub\.u_gate_} $name]} {
