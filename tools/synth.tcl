@@ -44,7 +44,7 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 set_dont_touch [get_cells -hierarchical {*u_*_reset_sync *u_*_reset_mclk *u_mclk_reset_pmc *u_mclk_reset_ring}]
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
-synthesize -stages $results/stages
+synthesize -effort max -stages $results/stages
 
 report_results
 report_cell_usage > $results/cell_usage.txt
