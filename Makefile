@@ -357,6 +357,33 @@ hist-saturation-bad:
 	  if [ $$status -eq 1 ]; then echo "hist_saturation_bad: wrapping count found"; \
 	  else echo "hist_saturation_bad: FAIL the test did not find the wrapping count (exit $$status)"; exit 1; fi
 
+# the release 1.3 units with clock gates on settings, droop state and calibration stages, beside the
+# release 1.2 units taken from git, on the same clocks and random traffic
+LOCKSTEP_DIR := $(SCRIPTS_DIR)/lockstep
+LOCKSTEP_UNITS := droop_filter calibration reg_access
+LOCKSTEP := SIMULATE=$(SIMULATE) LOCKSTEP_BASE=0477737 bash tests/lockstep/lockstep.sh
+
+.PHONY: lockstep lockstep-bad
+
+lockstep:
+	@status=0; for unit in $(LOCKSTEP_UNITS); do \
+	  $(LOCKSTEP) $$unit $(LOCKSTEP_DIR)/$$unit || status=1; done; exit $$status
+
+# each copy has one fault that the comparison must find: a reset value, a gate enable without the
+# reset, a gate enable one stage early
+lockstep-bad:
+	@mkdir -p $(LOCKSTEP_DIR)/bad
+	@sed "s/RESET(8'hff)) u_loop_vmax/RESET(8'hfe)) u_loop_vmax/" rtl/reg_access.sv > $(LOCKSTEP_DIR)/bad/reg_access.sv
+	@sed 's/(rst || sample_valid\[m\])/(sample_valid[m])/' rtl/droop_filter.sv > $(LOCKSTEP_DIR)/bad/droop_filter.sv
+	@sed 's/\.enable      (b_valid_q)/.enable      (a_valid_q)/' rtl/calibration.sv > $(LOCKSTEP_DIR)/bad/calibration.sv
+	@status=0; for unit in $(LOCKSTEP_UNITS); do \
+	  if cmp -s rtl/$$unit.sv $(LOCKSTEP_DIR)/bad/$$unit.sv; then \
+	    echo "lockstep_bad $$unit: FAIL the copy has no fault, the edited line has changed"; status=1; continue; fi; \
+	  $(LOCKSTEP) $$unit $(LOCKSTEP_DIR)/bad/$$unit $(LOCKSTEP_DIR)/bad/$$unit.sv; result=$$?; \
+	  if [ $$result -eq 1 ]; then echo "lockstep_bad $$unit: fault found"; \
+	  else echo "lockstep_bad $$unit: FAIL the comparison did not find the fault (exit $$result)"; status=1; fi; \
+	done; exit $$status
+
 # hand-off set: the views with the clock report and idle power of the same layout, and a manifest
 HANDOFF_SET := $(CURDIR)/build/handoff
 HANDOFF_VIEWS := $(VIEWS)
