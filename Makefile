@@ -123,7 +123,8 @@ run-route:
 
 # repair on the extracted parasitics of the routed layout
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
-ECO_INPUTS := $(ORFS_RESULTS)/5_route.odb $(FUNC_SDC) flow/config.mk flow/layer_rc.tcl flow/eco.tcl flow/port_delay.tcl flow/export.tcl tools/tools.mk
+ECO_INPUTS := $(ORFS_RESULTS)/5_route.odb $(FUNC_SDC) flow/config.mk flow/layer_rc.tcl flow/eco.tcl flow/port_delay.tcl \
+  flow/parasitics.tcl flow/extract.tcl flow/export.tcl tools/tools.mk
 
 eco: route
 	$(STAGE) $(STAMPS)/eco $(addprefix -i ,$(ECO_INPUTS)) \
@@ -132,7 +133,7 @@ eco: route
 run-eco:
 	ECO_DB=$(ORFS_RESULTS)/5_route.odb ECO_DB_OUT=$(ORFS_RESULTS)/5_4_eco.odb ECO_REPORTS=$(FLOW_DIR)/eco \
 	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" FUNC_SDC_FILE=$(FUNC_SDC) ECO_DONT_USE='$(REPAIR_DONT_USE)' \
-	  LAYER_PARASITICS_FILE=flow/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  LAYER_PARASITICS_FILE=flow/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_LEFS="$(CHECK_LEFS)" \
 	  SLEW_MARGIN=$(call flow_setting,SLEW_MARGIN) CAP_MARGIN=$(call flow_setting,CAP_MARGIN) \
 	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 	  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \

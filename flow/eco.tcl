@@ -16,14 +16,13 @@ set_dont_use $::env(ECO_DONT_USE)
 # from the routed clock wires
 set report_dir $::env(ECO_REPORTS)
 file mkdir $report_dir
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $report_dir/routed.spef
-read_spef $report_dir/routed.spef
+source [file join [file dirname [info script]] parasitics.tcl]
+set spef [extract_routed $report_dir routed]
+read_spef $spef
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $report_dir/routed.spef
+read_spef $spef
 
 # Sign-off checks slew and load on nets that case analysis holds constant, which the flow's timer
 # leaves out, so the electrical checks and repair run with the test ports free.
@@ -112,9 +111,7 @@ global_connect
 check_placement
 
 # check on the new wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $report_dir/eco.spef
-read_spef $report_dir/eco.spef
+read_spef [extract_routed $report_dir eco]
 unset_case_analysis $test_ports
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_after.rpt
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]\
