@@ -128,7 +128,7 @@ ECO_INPUTS := $(ORFS_RESULTS)/5_route.odb $(FUNC_SDC) flow/config.mk flow/layer_
 
 eco: route
 	$(STAGE) $(STAMPS)/eco $(addprefix -i ,$(ECO_INPUTS)) \
-	  -o $(ORFS_RESULTS)/5_4_eco.odb -o $(FLOW_DIR)/eco.def -- $(MAKE) --no-print-directory run-eco REPAIR_DONT_USE='$(REPAIR_DONT_USE)'
+	  -o $(ORFS_RESULTS)/5_4_eco.odb -o $(FLOW_DIR)/eco.def -o $(FLOW_DIR)/eco/eco.spef -- $(MAKE) --no-print-directory run-eco REPAIR_DONT_USE='$(REPAIR_DONT_USE)'
 
 run-eco:
 	ECO_DB=$(ORFS_RESULTS)/5_route.odb ECO_DB_OUT=$(ORFS_RESULTS)/5_4_eco.odb ECO_REPORTS=$(FLOW_DIR)/eco \
@@ -144,7 +144,7 @@ run-eco:
 	EXPORT_DB=$(ORFS_RESULTS)/5_4_eco.odb EXPORT_DEF=$(FLOW_DIR)/eco.def $(EXPORT)
 
 finish: eco
-	$(STAGE) $(STAMPS)/finish -i $(ORFS_RESULTS)/5_4_eco.odb -i flow/config.mk -i flow/views.tcl -i flow/mode_sdc.tcl \
+	$(STAGE) $(STAMPS)/finish -i $(ORFS_RESULTS)/5_4_eco.odb -i $(FLOW_DIR)/eco/eco.spef -i flow/config.mk -i flow/views.tcl -i flow/mode_sdc.tcl \
 	  -i $(FUNC_SDC) -i $(SHIFT_SDC) -i flow/picture.tcl \
 	  -o $(HANDOFF)/bourne_avs.gds -o $(HANDOFF)/bourne_avs.def -o $(HANDOFF)/bourne_avs.v \
 	  -o $(HANDOFF)/bourne_avs.spef -o $(HANDOFF)/bourne_avs.lef -o $(HANDOFF)/bourne_avs_slow.lib \
@@ -159,7 +159,7 @@ run-finish:
 	cp $(ORFS_RESULTS)/6_final.gds $(HANDOFF)/bourne_avs.gds
 	cp $(ORFS_RESULTS)/6_final.def $(HANDOFF)/bourne_avs.def
 	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF)/bourne_avs.v
-	cp $(ORFS_RESULTS)/6_final.spef $(HANDOFF)/bourne_avs.spef
+	cp $(FLOW_DIR)/eco/eco.spef $(HANDOFF)/bourne_avs.spef
 	for corner in slow fast; do \
 	  VIEW_CORNER=$$corner VIEW_LIBS="$$( [ $$corner = slow ] && echo $(SLOW_LIBS) || echo $(FAST_LIBS) )" \
 	    VIEW_DB=$(ORFS_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF)/bourne_avs.spef VIEW_DIR=$(HANDOFF) \

@@ -55,7 +55,7 @@ views.
      - netlist after scan stitching and repair, SRAMs as instances
      - all
    * - ``bourne_avs.spef``
-     - parasitics of the routed block, extracted with the platform's rules
+     - parasitics of the routed block, extracted with the platform's rules by the extractor that sign-off runs
      - one for all
    * - ``bourne_avs_func.sdc``, ``bourne_avs_shift.sdc``
      - constraints of the two modes as the routed tree resolves them
