@@ -441,5 +441,27 @@ hold-census:
 	  grep -E '^hold_census' $(HOLD_DIR)/$$mode.log || { echo "hold_census $$mode: FAIL no verdict"; status=1; }; \
 	  done; exit $$status
 
+# The flow's hold at FF on a routed database, read as the routed repair reads it, beside a sign-off hold
+# report. HOLD_CORRELATION_EXTRACTION=layout takes the layout tool's own extraction instead.
+HOLD_CORRELATION_DB ?= $(ORFS_RESULTS)/5_4_eco.odb
+HOLD_CORRELATION_REPORT ?= $(CURDIR)/build/signoff/full/timing/func/FF/hold.rpt
+HOLD_CORRELATION_EXTRACTION ?= open
+HOLD_CORRELATION_PATHS ?=
+HOLD_CORRELATION_DIR ?= $(SCRIPTS_DIR)/hold_correlation/$(HOLD_CORRELATION_EXTRACTION)
+
+.PHONY: hold-correlation
+
+hold-correlation:
+	@mkdir -p $(HOLD_CORRELATION_DIR)
+	@test -f $(HOLD_CORRELATION_REPORT) || { echo "hold_correlation: FAIL no sign-off report $(HOLD_CORRELATION_REPORT)"; exit 1; }
+	@HOLD_DB=$(HOLD_CORRELATION_DB) HOLD_DIR=$(HOLD_CORRELATION_DIR) HOLD_EXTRACTION=$(HOLD_CORRELATION_EXTRACTION) \
+	  HOLD_PATHS='$(HOLD_CORRELATION_PATHS)' SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" FUNC_SDC_FILE=$(FUNC_SDC) \
+	  LAYER_PARASITICS_FILE=flow/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_LEFS="$(CHECK_LEFS)" \
+	  $(PNR_EXE) -threads $(THREADS) -exit scripts/hold_correlation.tcl > $(HOLD_CORRELATION_DIR)/flow.log 2>&1; status=$$?; \
+	  grep -E '^(hold_correlation|reference)' $(HOLD_CORRELATION_DIR)/flow.log || echo "hold_correlation: FAIL no verdict from the flow's timing"; \
+	  [ $$status -eq 0 ] || exit 1
+	@python3 scripts/hold_correlation.py --signoff $(HOLD_CORRELATION_REPORT) --flow $(HOLD_CORRELATION_DIR)/flow_hold.tsv \
+	  --table $(HOLD_CORRELATION_DIR)/table.tsv
+
 # census of polarity inverters, hold buffers and standard-cell power by group
 include scripts/census.mk
