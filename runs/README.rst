@@ -272,6 +272,8 @@ The records below give the failing figures, the cause and the change that follow
   and standard-cell power by group, before release 1.2.
 - ``release_1_2.rst``: runs 17 to 23 of release 1.2, the synthesis trials, the monitor
   inputs' delay cells, the grid trial and the figures against run 16.
+- ``hold_correlation.rst``: run 23's hold at FF as the routed repair reads it against
+  sign-off's, its cause in the repair's extraction and the fix.
 
 .. image:: layout.png
    :width: 800
