@@ -20,6 +20,8 @@ foreach inst [$block getInsts] {
     lappend capture $inst
   } elseif {[regexp {\.u_\w+_gate\.u_icg$} $name]} {
     lappend entry $inst
+  } else {
+    error "clock gate $name is neither a regional, a capture nor a leaf gate"
   }
 }
 if {[llength $regional] != 6 || [llength $capture] != 8} {
