@@ -201,11 +201,12 @@ foreach inst $capture {
   drive_by_leaves $inst $::env(CLOCK_LEAF_FANOUT)
 }
 
-# A leaf gate whose ten flops spread far drives them through leaf buffers too: one whose flops spanned
-# 92 um reached them with an 87 ps edge at TT, over the 60 ps that clock pins allow.
+# A leaf gate whose flops spread far, or that has many, drives them through leaf buffers too: one whose
+# ten flops spanned 92 um reached them with an 87 ps edge at TT, over the 60 ps that clock pins allow.
 set spread_gates 0
 foreach inst $entry {
-  if {[span_of [output_net_of $inst]] > $::env(CLOCK_LEAF_GATE_SPAN)} {
+  set net [output_net_of $inst]
+  if {[span_of $net] > $::env(CLOCK_LEAF_GATE_SPAN) || [llength [$net getITerms]] > $::env(CLOCK_LEAF_GATE_SINKS) + 1} {
     drive_by_leaves $inst $::env(CLOCK_LEAF_GATE_FANOUT)
     incr spread_gates
   }
