@@ -99,7 +99,7 @@ cts: place
 
 run-cts:
 	$(ORFS_LONG) do-4_1_cts do-4_cts
-	HOLD_DB=$(ORFS_RESULTS)/4_cts.odb SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_HOLD_MARGIN=5 HOLD_DONT_USE='$(REPAIR_DONT_USE)' \
+	HOLD_DB=$(ORFS_RESULTS)/4_cts.odb SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_HOLD_MARGIN=$(call flow_setting,SHIFT_HOLD_MARGIN) HOLD_DONT_USE='$(REPAIR_DONT_USE)' \
 	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(PNR_EXE) -exit flow/shift_hold.tcl > $(FLOW_DIR)/shift_hold.log 2>&1 || { tail -20 $(FLOW_DIR)/shift_hold.log; exit 1; }
 	@grep -E '^worst slack' $(FLOW_DIR)/shift_hold.log
