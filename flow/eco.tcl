@@ -54,7 +54,7 @@ source [file join [file dirname [info script]] port_delay.tcl]
 port_delay_release
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 $test_ports
-port_delay_repair $::env(ECO_HOLD_MARGIN)
+port_delay_repair $::env(ECO_PORT_HOLD_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $hold_margin} {
   repair_timing -setup_margin 0 -hold_margin $hold_margin
