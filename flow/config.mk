@@ -73,7 +73,10 @@ export CLOCK_TREE_ARGS = $(CLOCK_TREE_TOOL_ARGS) \
 # timing repair, in ps; slew and capacitance margins in percent, because extraction read slews up to
 # 7% above the global-route estimates. Hold is repaired before routing where the estimates miss it, and
 # its margin is kept by the repair on the routed layout (ECO_HOLD_MARGIN), on extracted parasitics.
-export HOLD_SLACK_MARGIN = 0
+# At a hold margin of 0 or more the layout tool also pads ends that meet hold narrowly, for coupling
+# and variation that sign-off does not model: 335 buffers after the tree and 421 at global route in
+# run 27, for 187 and 11 ends that missed. A margin just under 0 leaves that padding out.
+export HOLD_SLACK_MARGIN = -0.1
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 10
