@@ -213,6 +213,20 @@ foreach inst $entry {
 }
 puts "clock trunk: $spread_gates leaf gates drive their flops through leaf buffers"
 
+# A leaf gate that drives more than 12 flops itself takes the strongest gate cell: the threshold words'
+# 16 flops saw up to 62.5 ps of edge at TT behind an ICGx4 in run 24.
+set strong_cell [[ord::get_db] findMaster $::env(CLOCK_STRONG_GATE_CELL)]
+set strong_gates 0
+foreach inst $entry {
+  if {[llength [[output_net_of $inst] getITerms]] > $::env(CLOCK_STRONG_GATE_SINKS) + 1} {
+    $inst setDoNotTouch 0
+    $inst swapMaster $strong_cell
+    $inst setDoNotTouch 1
+    incr strong_gates
+  }
+}
+puts "clock trunk: $strong_gates leaf gates take $::env(CLOCK_STRONG_GATE_CELL)"
+
 # The tree builder makes the trees below these nets only, and the trunk above them stays as built here.
 # The leaf gates drive their flops directly and are not listed.
 set taps {}
