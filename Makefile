@@ -138,7 +138,7 @@ run-eco:
 	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 	  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
 	  PORT_DELAY_PORTS='$(call flow_setting,PORT_DELAY_PORTS)' PORT_DELAY_CELLS='$(call flow_setting,PORT_DELAY_CELLS)' \
-	  ECO_HOLD_MARGIN=$(call flow_setting,ECO_HOLD_MARGIN) ECO_PORT_HOLD_MARGIN=$(call flow_setting,ECO_PORT_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) \
+	  ECO_HOLD_MARGIN=$(call flow_setting,ECO_HOLD_MARGIN) ECO_PORT_HOLD_MARGIN=$(call flow_setting,ECO_PORT_HOLD_MARGIN) ECO_PORT_HOLD_PORTS='$(call flow_setting,ECO_PORT_HOLD_PORTS)' SETUP_SLACK_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) \
 	  $(PNR_EXE) -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
 	@grep -E '^(before|after|changed|rerouted|worst slack)' $(FLOW_DIR)/eco.log
 	EXPORT_DB=$(ORFS_RESULTS)/5_4_eco.odb EXPORT_DEF=$(FLOW_DIR)/eco.def $(EXPORT)

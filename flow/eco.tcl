@@ -54,7 +54,7 @@ source [file join [file dirname [info script]] port_delay.tcl]
 port_delay_release
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 $test_ports
-port_delay_repair $::env(ECO_PORT_HOLD_MARGIN)
+port_delay_repair $::env(ECO_PORT_HOLD_MARGIN) $::env(ECO_PORT_HOLD_PORTS)
 # Only the ends under the margin get cells: without -hold_missed_only the repair also pads ends that
 # meet it narrowly, 803 buffers in run 24, for coupling and variation that sign-off does not model.
 set hold_margin $::env(ECO_HOLD_MARGIN)

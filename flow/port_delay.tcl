@@ -64,9 +64,12 @@ proc port_delay_cells {margin} {
 }
 
 # The registers that each port reaches through buffers and delay cells, with those cells and their nets.
-proc port_cones {} {
+proc port_cones {{patterns ""}} {
+  if {$patterns eq ""} {
+    set patterns $::env(PORT_DELAY_PORTS)
+  }
   set cones {}
-  foreach port [get_ports $::env(PORT_DELAY_PORTS)] {
+  foreach port [get_ports $patterns] {
     set nets [list [get_nets -of_objects $port]]
     set data_pins {}
     set cells {}
@@ -106,9 +109,9 @@ proc port_delay_release {} {
 # After routing, each register reached from a port through delay cells and buffers is checked on the
 # extracted parasitics: the cell before it is sized up, or one more cell is put before it. The cones are
 # then held again against the timing repair.
-proc port_delay_repair {margin} {
+proc port_delay_repair {margin {patterns ""}} {
   set changes [dict create]
-  foreach cone [port_cones] {
+  foreach cone [port_cones $patterns] {
     lassign $cone port data_pins cells nets
     foreach pin $data_pins {
       if {[get_property $pin slack_min] >= $margin} continue
@@ -128,7 +131,7 @@ proc port_delay_repair {margin} {
       }
     }
   }
-  foreach cone [port_cones] {
+  foreach cone [port_cones $patterns] {
     lassign $cone port data_pins cells nets
     foreach cell $cells {
       set_dont_touch $cell
