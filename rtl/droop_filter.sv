@@ -65,9 +65,13 @@ module droop_filter #(
   end
 
   // One clock gate per monitor for its pointer, fill bit and sum. The fill count only has to tell a
-  // full window, so it is one bit that is set when the pointer first wraps.
+  // full window, so it is one bit that is set when the pointer first wraps. Each monitor's registers
+  // are its own, because an array written under eight gated clocks would be read as a memory.
   for (genvar m = 0; m < 8; m++) begin : g_state
-    logic state_clk;
+    logic                        state_clk;
+    logic [POINTER_WIDTH-1:0]    pointer_q;
+    logic                        full_q;
+    logic signed [SUM_WIDTH-1:0] sum_q;
 
     clock_gate u_state_gate (
       .clk         (clk),
@@ -78,19 +82,23 @@ module droop_filter #(
 
     always_ff @(posedge state_clk) begin
       if (rst) begin
-        write_pointer[m] <= '0;
-        full[m]          <= 1'b0;
-        sum[m]           <= '0;
+        pointer_q <= '0;
+        full_q    <= 1'b0;
+        sum_q     <= '0;
       end else begin
-        sum[m] <= sum_next[m];
+        sum_q <= sum_next[m];
         if (last_entry[m]) begin
-          write_pointer[m] <= '0;
-          full[m]          <= 1'b1;
+          pointer_q <= '0;
+          full_q    <= 1'b1;
         end else begin
-          write_pointer[m] <= write_pointer[m] + 1'b1;
+          pointer_q <= pointer_q + 1'b1;
         end
       end
     end
+
+    assign write_pointer[m] = pointer_q;
+    assign full[m]          = full_q;
+    assign sum[m]           = sum_q;
   end
 
   // edge 4
