@@ -380,3 +380,82 @@ listed in the run table.
      - low
      - Each figure names the tool and run that made it.
      - run records
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3 gives a clock gate to each settings word of the register
+access, to each monitor's pointer, fill bit and sum in the droop filters, and to each
+stage of the calibration pipeline, so that these registers hold without a multiplexer.
+It was reviewed against the requirements apart from its author, before the RTL landed.
+The reviewer wrote the plan into a scratch copy of the 1.2 RTL, ran the locked
+testbench on it in both simulators and synthesized it with the project's script. W1 to
+W5 are the findings. Runs 24 to 26 are listed in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The clock trunk script knew leaf gates only by the names ``u_entry_gate`` and
+       ``u_word_gate``. The 64 droop state gates and the 6 calibration stage gates
+       would have stayed ``ICGx1``, hung as flops on their region's direct root and
+       got no tree: 19 flops behind an unbuffered ``ICGx1`` take about 180 ps of
+       edge at TT against 60 ps, and 400 to 450 ps of insertion at SS.
+     - high
+     - Every gate that is neither a regional nor a capture gate is a leaf gate, and
+       the script stops on a clock gate that fits none of the three kinds. Run 24
+       found 745 leaf gates.
+     - clock report, sign-off clocks
+   * - W2
+     - Two calibration stage gates drive 40 and 44 flops, and the flow gave a leaf
+       gate leaf buffers only for a spread over 45 um. Placed compactly, such a gate
+       would reach its flops with a 71 to 104 ps edge at TT.
+     - medium
+     - A leaf gate with more than 24 flops also drives them through leaf buffers
+       (``CLOCK_LEAF_GATE_SINKS``); in runs 24 and 25 every such gate already had
+       them for its spread. The finding also held for smaller gates: sign-off of run
+       24 read 62.5 ps of edge at TT on 15 threshold flops behind an ``ICGx4`` that
+       drives 16, a class that release 1.2 had passed narrowly. A leaf gate that
+       drives more than 12 flops itself now takes ``ICGx8DC_ASAP7_75t_R``.
+     - sign-off clocks and electrical
+   * - W3
+     - The clock report would have listed the 35 settings word gates among the
+       threshold word gates, and given no enable slack for the 70 other new gates.
+     - low
+     - The report groups the leaf gates by unit (window entry, droop state,
+       threshold word, settings word, calibration stage), gives each group its
+       enable slack, and fails on a leaf gate that fits no group.
+     - clock report
+   * - W4
+     - The synthesized-cell goal is met by only 192 to 254 cells, and only at the
+       highest effort of synthesis: the plan gives 40,925 cells at the default
+       effort. A later change of the text draws the cells anew.
+     - medium
+     - The count is taken from the final RTL at the effort the flow uses (39,746,
+       run 26) and stated with its margin in the design specification, Size.
+     - sign-off size and goals
+   * - W5
+     - The design specification named leaf gates only in the droop and calibration
+       regions, and its shift-mode list left out the threshold word gates.
+     - low
+     - Clocking (Regions, Trunk, Shift mode) and Size give the 759 gates, 745 of
+       them leaf gates, and the direct roots of the reduction, histogram and trace
+       regions.
+     - this specification
+
+The review found the change sound at the ports. The locked testbench passed all 12 runs
+on the reviewer's copy in the simulator and in Verilator. The reset values and the cycle
+in which a word loads them, writes while a region's gate is closed, the band words
+against the 1.2 case statement, the read-back of the settings, the calibration stages
+against a change during a pass and a ring access during a pass, and the droop sum across
+a reset and across sample gaps behave as in release 1.2. The gate enables stay
+glitch-free, no setting is read in another clock domain, and the gated share stays at
+90.5%. Layout, sign-off and a formal proof at the ports were outside the review. The
+lockstep benches (``make lockstep``) later ran each changed unit beside its 1.2 copy on
+the same random traffic (design specification, Verification).
