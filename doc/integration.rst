@@ -10,23 +10,18 @@ configuration ring, the three clocks and the three resets.
 The behaviour at the ports is defined in the Bourne-AVS interface specification,
 and the implementation in the Bourne-AVS design specification. Every figure below
 names the layout run that gave it. The runs are described in the run records
-(Layout runs, and the records named there). The block is delivered as release 1.2,
-whose layout is run 23: a new layout at the outline and pins of the earlier releases,
-with fewer cells and less power. Each figure is kept in a table with its source so
-that a later run can replace it in place.
-
-Release 1.2 is built but not signed off with the release bars: its release run
-ended ``SIGNOFF FAIL bourne_avs (not signed off): 27 passed; failed: goals, record``, with every check passing but the goal of at most 40,000
-synthesized cells (41,996) and one figure of the record check that was recorded
-from an earlier layout. Release 1.1 remains the signed-off release; the two have
-the same outline, pins and function, and the notes below give release 1.2.
+(Layout runs, and the records named there). The block is delivered as release 1.3,
+whose layout is run 30: a new layout at the outline, pins and function of the earlier
+releases, with fewer cells, fewer hold buffers and less power. It is signed off with
+the release bars. Each figure is kept in a table with its source so that a later run
+can replace it in place.
 
 Views
 -----
 
 ``make handoff`` rebuilds any stale stage of the layout, runs the clock report, the
 idle power measurement and the read-back check of the views of the final layout
-(run 23), and copies the files below into one folder (``build/handoff``) with
+(run 30), and copies the files below into one folder (``build/handoff``) with
 ``manifest.txt``. The gives each file's size and SHA-256 and the commit of the sources,
 marked when the work tree had uncommitted changes. The goal fails, and writes no
 manifest, when a file is missing or empty or when a report is older than the
@@ -99,28 +94,28 @@ Outline and pins
      - source
    * - outline (width x height)
      - 199.26 x 100.71 um
-     - LEF, run 23 (equal to run 15)
+     - LEF, run 30 (equal to runs 15 and 23)
    * - die area
      - 20,067.5 um2
      - sign-off, run 15
    * - signal pin layers
      - M5 north and south, M4 east and west
-     - LEF, run 23 (equal to run 15)
+     - LEF, run 30 (equal to runs 15 and 23)
    * - signal pin shape
      - 0.024 um wide, 0.084 um deep from the edge
-     - LEF, run 23 (equal to run 15)
+     - LEF, run 30 (equal to runs 15 and 23)
    * - supply pins
      - M9 straps 1.6 um wide from y = 1.071 to 99.639 um, with left edges at
        x = 7.48 + 16k um for VDD (12 straps) and x = 4.28 + 16k um for VSS (13
        straps)
-     - LEF, run 23 (equal to run 15)
+     - LEF, run 30 (equal to runs 15 and 23)
 
 The LEF obstructs every layer from M1 to M9 over the whole outline, so chip
 routing goes round the block and the chip grid joins it only at the M9 straps.
 Every pin is drawn on the edge of the outline, and each must be reached from
 outside on its own layer.
 
-The spans below are those of the LEF of run 23, whose pins equal run 15's, along the edge in um from the
+The spans below are those of the LEF of run 30, whose pins equal runs 15 and 23's, along the edge in um from the
 south-west corner (x on the north and south edges, y on the east and west edges).
 
 .. list-table::
@@ -185,7 +180,7 @@ then ``mon_edge[m]``, next the eight pins ``mon_valid[8c]`` to
 ``mon_valid[8c+7]``, and last monitors 8c+4 to 8c+7 in the same form. The valid
 pins enable the core's capture gate within the same half cycle, so the monitor
 wiring of each cluster should keep them short. ``mclk`` is centred at y = 50.364
-um (LEF, run 23), at the middle of the west edge.
+um (LEF, run 30), at the middle of the west edge.
 
 Clocks
 ------
@@ -230,26 +225,26 @@ to the mean arrival, which is also the reference of the port delays.
      - skew (ps)
      - source
    * - SS
-     - 265.8
-     - 290.7
-     - 308.5
-     - 42.7
-     - clock report, run 23
+     - 268.2
+     - 289.6
+     - 309.9
+     - 41.7
+     - clock report, run 30
    * - TT
-     - 200.3
-     - 218.5
-     - 233.2
-     - 32.9
-     - clock report, run 23
+     - 198.3
+     - 217.0
+     - 242.5
+     - 44.2
+     - clock report, run 30
    * - FF
-     - 161.2
-     - 177.6
-     - 191.6
-     - 30.4
-     - clock report, run 23
+     - 159.5
+     - 176.0
+     - 204.6
+     - 45.1
+     - clock report, run 30
 
-The six regional gates see the clock at 57.4 to 57.8 ps at SS (clock report, run
-23). The latest sinks at SS are flops behind the threshold word gates. ``pmc_clk`` reaches its registers at a mean of 97.9 ps at SS, 72.4 ps at TT and
+The six regional gates see the clock at 57.5 to 57.9 ps at SS (clock report, run
+30). The latest sinks at SS are flops behind the settings word gates. ``pmc_clk`` reaches its registers at a mean of 97.9 ps at SS, 72.4 ps at TT and
 58.6 ps at FF, and ``ring_clk`` at 71.2, 51.5 and 41.2 ps (sign-off, run 15). The
 Liberty models carry these in their clock-to-output and setup arcs.
 
@@ -307,13 +302,14 @@ latency ignored, and has no hold check.
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output
 to see 5 fF, so a longer route must be buffered outside the block. Cell and net
 delays are derated by 5% early and late, and the SRAMs by 10%. The routed layout
-meets these constraints with a worst setup slack of +27.5 ps at SS and a worst
-hold slack of +1.1 ps at FF (sign-off, run 23). The worst setup path is a
-``mon_valid`` input into its core's capture gate. Its input delay counts from the
-register nearest the mean clock arrival, so this slack moves by a few picoseconds with
-any change of the tree's mean. The monitor inputs' minimum delay of 0% is met by one
-delay cell on each input inside the block (two on 10 of them), so the chip
-needs no hold delay in front of them.
+meets these constraints with a worst setup slack of +21.4 ps at SS and a worst
+hold slack of +5.8 ps at FF in both modes (sign-off, run 30). The worst setup path is
+a droop monitor's running sum, inside the block. The capture gates' enable paths from
+the ``mon_valid`` inputs follow with about +40 ps in the clock report; their input delay
+counts from the register nearest the mean clock arrival, so that slack moves by a few
+picoseconds with any change of the tree's mean. The monitor inputs' minimum delay of 0%
+is met by one delay cell on each input inside the block (two on 46 of them), so the
+chip needs no hold delay in front of them.
 
 Resets
 ------
@@ -439,20 +435,20 @@ inside the block.
      - value
      - source
    * - block power in the sustained workload, TT
-     - 96.8 mW
-     - sign-off, run 23
+     - 96.0 mW
+     - sign-off, run 30
    * - standard-cell power in the workload, TT
-     - 24.237 mW
-     - idle power report, run 23
+     - 23.098 mW
+     - idle power report, run 30
    * - standard-cell power at idle (valids low, ring quiet), TT
-     - 0.885 mW
-     - idle power report, run 23
+     - 0.897 mW
+     - idle power report, run 30
    * - idle over workload, standard cells
-     - 3.65% (at most 14%)
-     - idle power report, run 23
+     - 3.88% (at most 14%)
+     - idle power report, run 30
    * - static drop, worst rail
      - 1.39% (block share 1.5%, limit 3%)
-     - sign-off, run 23
+     - sign-off, run 30
 
 The drop analysis feeds each net at the block's M9 straps. Each macro draws the
 power of its Liberty view in the workload plus an assumed 3 mW for each

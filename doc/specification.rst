@@ -427,10 +427,17 @@ its resistance and, with about a quarter more capacitance, brings the arrival to
 about 97 ps (estimate).
 
 As built, the hub also holds the root buffers of the ungated branch, of the capture
-gates and of the direct sinks of each region with leaf gates (the droop region with
-its window entry gates, and the calibration region with its 64 threshold word gates),
-and every gate is sized to ``ICGx4_ASAP7_75t_R``. A leaf gate whose flops spread over
-more than 45 um drives them through leaf buffers. The SRAM clock pins of a region are driven by one buffer per
+gates and of the direct sinks of each region with leaf gates, and every gate is sized to
+``ICGx4_ASAP7_75t_R``. A leaf gate is any gate behind a regional one. Every region but
+the input region has some: each settings word of the register access (35 gates in the
+reduction, droop, histogram, trace and calibration regions), the droop window entries
+(576) and each monitor's pointer, fill bit and sum (64) in the droop region, and the
+threshold words (64) and the six stages of the calibration pipeline in the calibration
+region. Of the 759 gates, 6 are regional, 8 capture and 745 leaf gates. A leaf gate
+whose flops spread over more than 45 um, or that has more than 24 flops, drives them
+through leaf buffers, and one that drives more than 12 flops itself is sized to
+``ICGx8DC_ASAP7_75t_R``, because 16 flops behind an ``ICGx4`` saw up to 62.5 ps of
+edge at TT against the 60 ps that clock pins allow (run 24). The SRAM clock pins of a region are driven by one buffer per
 macro beside its pins, and these buffers hang on a branch buffer of their own that is
 fed from the region's gate and stands beside the root of the region's tree. The
 regions, the SRAM branches and the roots at the hub are balanced against each other
@@ -463,8 +470,8 @@ Shift mode
 ~~~~~~~~~~
 
 In the ``shift`` mode ``scan_en`` drives the test enable (SE) of every clock gate
-(the six regional gates, the eight capture gates and the 576 window entry gates),
-so every gate is open while the chains shift. A reset also forces every regional
+(the six regional gates, the eight capture gates and the 745 leaf gates), so every
+gate is open while the chains shift. A reset also forces every regional
 gate open, so synchronous resets reach gated registers.
 
 Resets and crossings
@@ -560,8 +567,17 @@ port buffer of an input that feeds only capture flops becomes the smallest of
 and keeps setup. A ``mon_valid`` input keeps a fast port buffer, because it also
 drives its core's capture-gate enable, the block's worst setup path, and gets its
 cell in front of the capture flop. After routing each cell is sized again on
-extracted parasitics, and where the largest falls short of 5 ps a second cell goes in
+extracted parasitics, and where the largest falls short of 6 ps a second cell goes in
 front of the flop. The repairs leave these cells and nets alone.
+
+The routed repair reads the layout's parasitics from the same open extractor, rules and
+via resistances that sign-off uses, so that its hold agrees with sign-off's. The layout
+tool's own extractor gave about 15% more capacitance per net, which let the repair read
+the monitor inputs up to 6 ps better than sign-off (runs/hold_correlation.rst). The
+repair keeps 6 ps of hold, because it pads on the parasitics of the wires before its
+own changes are routed and sign-off read run 25 up to 0.4 ps below the repair's last
+reading. The shift-mode repair after the clock tree keeps 8 ps on placement estimates,
+because routing took 1.6 ps from the ring reset input's hold in run 25.
 
 The constraint's form stays. An input delay given as the mean arrival itself, with
 no reference register, would carry no derate on a reference path, but one number
@@ -840,16 +856,27 @@ must stay at or below 32% of the cells.
 
 A register that holds its value needs a multiplexer from its own output, and with
 the kit's flops and the cells that the platform allows this costs an AO32x1 and an
-INVx1 for every bit. Release 1.2 takes that loop away where the design allows it.
+INVx1 for every bit. Releases 1.2 and 1.3 take that loop away where the design allows it.
 The slack register and the core and cluster minima are read only behind their valid
 bits, so they load at every open edge of their region. The droop window entries
 store the complement of the slack they load (``entry_q_n``), because the slack flop
 gives only its inverted output and the entries' one reader takes them inverted. The
 threshold words are written only by a calibration pass and sit behind a clock gate
 for each monitor's pair of words (``u_thresh.g_word[m].u_word_gate``) on the
-calibration region's clock. The loops that remain are those of registers that must
-hold between valid samples (the window sums and pointers, the histogram banks, the
-configuration registers and the calibration pipeline), about 2,200 bits.
+calibration region's clock. In release 1.3 the registers that hold between writes
+get clock gates too: each settings word of the register access (``config_word``,
+35 words and 313 bits, which store their complement so that the reader and the
+write data both take a flop's QN), each monitor's pointer, fill bit and sum in the
+droop filters (64 gates, 1,216 bits, whose synchronous reset stays a gate in front
+of D), and each stage of the calibration pipeline (6 gates). The loops that remain
+are in the voltage loop, the ring interface, the throttle, the trace unit, the
+histogram banks and the PMC interface.
+
+Synthesis runs at its highest effort. The release 1.3 RTL then gives 39,746 cells
+(39,735 without the SRAMs, against the goal of 40,000), where the default effort
+gives 40,929 and the release 1.2 RTL at the highest effort 41,513. The margin of 265
+cells is small, and any change of the RTL draws the netlist anew, so the count is
+taken again after every RTL change.
 
 The layout adds the clock tree, the repairs' buffers and the hold delay to the
 netlist. The counts below leave out taps, edge cells and fill.
@@ -861,21 +888,24 @@ netlist. The counts below leave out taps, edge cells and fill.
    * - stage
      - run 15 (release 1.0, 1.1)
      - run 23 (release 1.2)
-     - hold buffers, run 15
-     - hold buffers, run 23
+     - run 30 (release 1.3)
+     - hold buffers, runs 15, 23, 30
    * - synthesis
      - 44,877
      - 42,007
-     - 0
-     - 0
+     - 39,746
+     - 0, 0, 0
    * - final
      - 53,059
      - 48,687
-     - 2,332
-     - 1,189
+     - 45,680
+     - 2,332, 1,189, 500
 
 Release 1.2 also gives each monitor input one delay cell inside that count: 832 port
-buffers are HB2xp67 to HB4xp67, and 10 inputs have a second cell (run 23).
+buffers are HB2xp67 to HB4xp67, and 10 inputs had a second cell in run 23 and 46 in
+run 30. Release 1.3 lets no repair pad an end that meets its hold margin, which the
+layout tool otherwise does for coupling and variation that sign-off does not model, so
+run 30 has 500 hold buffers where run 23 had 1,189.
 
 Verification
 ------------
@@ -944,3 +974,15 @@ per-region clock report with the idle power ratio, the SLVT share, and the
 floorplan and scan check that holds the placed design to the outline,
 utilization, keep-outs, pin sides and stretches, macro positions and orientations,
 chains and routing layers.
+
+Units whose clocking changes without a change of function are run beside their
+earlier release in lockstep benches (``make lockstep``, ``tests/lockstep``). For release
+1.3 the droop filter, the calibration unit and the register access of 1.3 and of 1.2
+(taken from the repository's history) share clocks and random inputs for 10 seeds of
+100,000 cycles each, with resets at random moments and the region clocks free, opened
+as the hub opens them, or gated at random, and every output is compared at every
+cycle. ``make lockstep-bad`` shows each bench failing on a planted fault: a changed
+reset value, a gate enable without the reset, and a stage gate with the wrong enable.
+The benches compare the ports only, with ``scan_en`` low and without delays. A gate
+enable that is wider than needed passes them, because it changes nothing at the
+ports.
