@@ -27,7 +27,9 @@ supply metal over the register files and routes nothing. Runs 17 to 23 are the n
 layouts of release 1.2 (``release_1_2.rst``); runs 19 to 21 ran on parts of commit
 3e576a4 that were not yet committed, and run 22 on its flow with commit 17f10a9's
 settings, whose comments alone differ. Their hold is the worst over both modes at FF
-where one figure is given, and run 20's figures are the flow's own. For runs 12, 13, 15 and 16 the
+where one figure is given, and run 20's figures are the flow's own. Runs 24 to 30 are the
+layouts of release 1.3 (``release_1_3.rst``); runs 26 and 27 stopped in the routed repair,
+and their figures are the flow's own where given. For runs 12, 13, 15 and 16 the
 slack is sign-off's, at SS and FF over both modes, and the area is sign-off's
 standard-cell area.
 
@@ -252,6 +254,70 @@ standard-cell area.
      - not recorded
      - 0
      - 8,333 (cells)
+   * - 24
+     - 627361b
+     - sign-off (slack, electrical, clocks)
+     - +23.8
+     - 0
+     - +2.4 (worst)
+     - 0
+     - 0
+     - not recorded
+   * - 25
+     - 026bf74
+     - sign-off (slack, electrical)
+     - +24.0
+     - 0
+     - +4.3 (worst)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 26
+     - 4ae93d4
+     - routed repair (stopped: slew)
+     - +22.5 (flow)
+     - 0
+     - +4.2 (flow)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 27
+     - 068c390
+     - routed repair (stopped)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 28
+     - a9afeb5
+     - sign-off (slack, electrical)
+     - +24.7
+     - 0
+     - +5.6 (worst)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 29
+     - ca494dc
+     - sign-off (slack, electrical)
+     - +20.6
+     - 0
+     - +3.9 (worst)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 30
+     - be8c0a6
+     - sign-off
+     - +21.4
+     - 0
+     - +5.8 (worst)
+     - 0
+     - 0
+     - 8,101 (cells)
+
 The records below give the failing figures, the cause and the change that followed.
 
 - ``clock_tree.rst``: runs 1 to 10 and 14, the mclk trunk, the gates, the balance of the
@@ -274,10 +340,12 @@ The records below give the failing figures, the cause and the change that follow
   inputs' delay cells, the grid trial and the figures against run 16.
 - ``hold_correlation.rst``: run 23's hold at FF as the routed repair reads it against
   sign-off's, its cause in the repair's extraction and the fix.
+- ``release_1_3.rst``: runs 24 to 30 of release 1.3, the synthesis trials, the clock gates
+  of the held registers, the hold margins and padding, and the figures against run 23.
 
 .. image:: layout.png
    :width: 800
 
-The picture shows run 23, the layout of release 1.2, with its placed cells, the macros
+The picture shows run 30, the layout of release 1.3, with its placed cells, the macros
 and the clock wires. ``supply_release.png`` and ``supply_eco.png`` show the supply shapes
 from M6 up over the register-file bank in runs 15 and 16 (release 1.1).
