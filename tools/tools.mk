@@ -9,6 +9,10 @@ SIMULATE := tools/simulate.sh
 # the flow's own balancing of the regions would then chase.
 PNR_CLOCK_TREE_ARGS := -no_tree_balance
 
+# The layout tool's hold repair pads ends that meet the margin narrowly, for coupling and variation,
+# unless told to repair only the ends under it.
+PNR_HOLD_REPAIR_ARGS := -hold_missed_only
+
 tool-versions:
 	@$(SYNTH_EXE) --version | head -1
 	@$(PNR_EXE) -version | tail -1
