@@ -99,7 +99,7 @@ cts: place
 
 run-cts:
 	$(ORFS_LONG) do-4_1_cts do-4_cts
-	HOLD_DB=$(ORFS_RESULTS)/4_cts.odb SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_HOLD_MARGIN=$(call flow_setting,SHIFT_HOLD_MARGIN) HOLD_DONT_USE='$(REPAIR_DONT_USE)' \
+	HOLD_DB=$(ORFS_RESULTS)/4_cts.odb SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_HOLD_MARGIN=$(call flow_setting,SHIFT_HOLD_MARGIN) HOLD_REPAIR_ARGS='$(PNR_HOLD_REPAIR_ARGS)' HOLD_DONT_USE='$(REPAIR_DONT_USE)' \
 	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(PNR_EXE) -exit flow/shift_hold.tcl > $(FLOW_DIR)/shift_hold.log 2>&1 || { tail -20 $(FLOW_DIR)/shift_hold.log; exit 1; }
 	@grep -E '^worst slack' $(FLOW_DIR)/shift_hold.log
@@ -138,7 +138,7 @@ run-eco:
 	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 	  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
 	  PORT_DELAY_PORTS='$(call flow_setting,PORT_DELAY_PORTS)' PORT_DELAY_CELLS='$(call flow_setting,PORT_DELAY_CELLS)' \
-	  ECO_HOLD_MARGIN=$(call flow_setting,ECO_HOLD_MARGIN) ECO_PORT_HOLD_MARGIN=$(call flow_setting,ECO_PORT_HOLD_MARGIN) ECO_PORT_HOLD_PORTS='$(call flow_setting,ECO_PORT_HOLD_PORTS)' SETUP_SLACK_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) \
+	  ECO_HOLD_MARGIN=$(call flow_setting,ECO_HOLD_MARGIN) HOLD_REPAIR_ARGS='$(PNR_HOLD_REPAIR_ARGS)' ECO_PORT_HOLD_MARGIN=$(call flow_setting,ECO_PORT_HOLD_MARGIN) ECO_PORT_HOLD_PORTS='$(call flow_setting,ECO_PORT_HOLD_PORTS)' SETUP_SLACK_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) \
 	  $(PNR_EXE) -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
 	@grep -E '^(before|after|changed|rerouted|worst slack)' $(FLOW_DIR)/eco.log
 	EXPORT_DB=$(ORFS_RESULTS)/5_4_eco.odb EXPORT_DEF=$(FLOW_DIR)/eco.def $(EXPORT)

@@ -55,11 +55,12 @@ port_delay_release
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 $test_ports
 port_delay_repair $::env(ECO_PORT_HOLD_MARGIN) $::env(ECO_PORT_HOLD_PORTS)
-# Only the ends under the margin get cells: without -hold_missed_only the repair also pads ends that
-# meet it narrowly, 803 buffers in run 24, for coupling and variation that sign-off does not model.
+# Only the ends under the margin get cells (HOLD_REPAIR_ARGS): the layout tool's repair otherwise also
+# pads ends that meet it narrowly, 803 buffers in run 24, for coupling and variation that sign-off does
+# not model.
 set hold_margin $::env(ECO_HOLD_MARGIN)
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $hold_margin} {
-  repair_timing -setup_margin 0 -hold_margin $hold_margin -hold_missed_only
+  repair_timing -setup_margin 0 -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
 }
 
 # changed cells

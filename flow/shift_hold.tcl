@@ -17,7 +17,7 @@ set_dont_use $::env(HOLD_DONT_USE)
 estimate_parasitics -placement
 
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -skip_size_down -hold_missed_only
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -skip_size_down {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 report_worst_slack -min
 write_db $::env(HOLD_DB)
