@@ -158,18 +158,12 @@ extraction. Three more changes followed from the runs:
   more, the layout tool also pads ends that meet hold narrowly, for coupling and
   variation that sign-off does not model: 335 buffers after the tree for 187 ends that
   missed, 421 at global route for 11, and 832 in the routed repair for none
-  (``RSZ-9495``). Run 27 was stopped in its routed repair.
+  (``tools/README.rst``). Run 27 was stopped in its routed repair.
 - Run 28 repairs before routing with a hold margin of -0.1 ps, which leaves that
-  padding out, and the routed repair pads only ends under its margin
-  (``-hold_missed_only``). It put 332 buffers after the tree, 27 at global route and 13
-  in the routed repair, and sign-off reads +5.6 ps at FF in both modes.
-
-.. code-block:: text
-
-   run 28, --only slack,electrical
-   PASS  electrical   13 of 13 items passed
-   PASS  slack        36 of 36 items passed
-   figures: period_ns=0.943 setup_slack_ns=0.024683 hold_slack_ns=0.005606
+  padding out, and the routed repair and the shift-mode repair pad only ends under
+  their margins. It put 332 buffers after the tree, 27 at global route and 13 in the
+  routed repair, and sign-off read +5.6 ps at FF in both modes (``--only
+  slack,electrical``: ``setup_slack_ns=0.024683 hold_slack_ns=0.005606``).
 - Run 29 gave each leaf gate that drives more than 12 flops itself the strongest gate
   cell, ``ICGx8DC``. Sign-off of run 24 had failed its clock check on 15 threshold
   flops at up to 62.5 ps of edge at TT behind an ``ICGx4`` that drives 16 (at most
