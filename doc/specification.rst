@@ -448,9 +448,10 @@ SRAM clocked late needs more hold buffers on its inputs.
 
 The sinks of the tree are the clock pins of registers and SRAMs. The clock pins of
 the gates are nodes of the tree, and sign-off times their enables. The window entry
-gates see their edge 40 to 80 ps before their flops. The clock report of the routed layout gives 57.8 ps of gate arrival, 308.5 ps of
-insertion and 42.7 ps of skew at SS (run 23); the latest sinks are flops behind the
-threshold word gates, which drive their flops through a leaf buffer where those spread.
+gates see their edge 40 to 80 ps before their flops. The clock report of the routed
+layout gives 57.9 ps of gate arrival, 309.9 ps of insertion and 41.7 ps of skew at SS
+(run 30); the latest sinks are flops behind the settings word gates, which drive their
+flops through a leaf buffer where those spread.
 
 Gated share and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -807,7 +808,8 @@ strap of each net that crosses it, fed over one M8 strap per 16 um from M9 strap
 Release 1.1 added M8 straps over the register files as a metal-only change of the routed
 layout. Because M8 carries no signals, release 1.2 draws M8 as dense as its wide-metal
 spacing allows over the whole core, which serves the register files and the standard
-cells alike and needs no coordinates. On run 23 sign-off reads 1.39% at the worst point, within the block's share.
+cells alike and needs no coordinates. On run 30 sign-off reads 1.39% at the worst
+point, within the block's share.
 
 Size
 ----
