@@ -240,8 +240,13 @@ CHECK_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_
   $(ASAP7_LEF)/fakeregfile_32x46.lef $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeram7_256x32.lef
 CHECK := LEF_FILES="$(CHECK_LEFS)" FLOW_CONFIG=flow/config.mk $(PNR_EXE) -exit scripts/check_floorplan.tcl
 
+# The outline is frozen at the die and pins of release 1.2, and release 1.3's smaller netlist fills it to
+# under the 54% starting utilization at the floorplan stage; that item is reported and waived.
+FLOORPLAN_WAIVED := CHECK_WAIVED=utilization-floorplan \
+  CHECK_WAIVED_REASON='outline frozen at the die and pins of release 1.2, which release 1.3 fills to under 54% (design specification, Floorplan)'
+
 check-floorplan: place
-	CHECK_DEF=$(FLOW_DIR)/floorplan.def CHECK_STAGE=floorplan $(CHECK) > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	CHECK_DEF=$(FLOW_DIR)/floorplan.def CHECK_STAGE=floorplan $(FLOORPLAN_WAIVED) $(CHECK) > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(FLOW_DIR)/check_floorplan.log; exit $$status
 	CHECK_DEF=$(FLOW_DIR)/placed.def CHECK_STAGE=placed $(CHECK) > $(FLOW_DIR)/check_placed.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(FLOW_DIR)/check_placed.log; exit $$status

@@ -13,6 +13,7 @@ if {$stage ni {floorplan placed routed}} {
   exit 1
 }
 set failures 0
+set waived 0
 
 proc fail {message} {
   global failures
@@ -22,6 +23,18 @@ proc fail {message} {
 
 proc pass {message} {
   puts "ok   $message"
+}
+
+# An item named in CHECK_WAIVED is still judged and printed, with the reason from CHECK_WAIVED_REASON,
+# but does not fail the check.
+proc fail_unless_waived {item message} {
+  global failures waived
+  if {[info exists ::env(CHECK_WAIVED)] && $item in $::env(CHECK_WAIVED)} {
+    puts "FAIL $message (waived: $::env(CHECK_WAIVED_REASON))"
+    incr waived
+  } else {
+    fail $message
+  }
 }
 
 proc microns {value} {
@@ -99,7 +112,8 @@ if {$stage eq "floorplan"} {
   set high [expr {$target + 8.0}]
 }
 if {$utilization < $low || $utilization > $high} {
-  fail [format "utilization %.2f%% outside %.1f to %.1f%% at the %s stage" $utilization $low $high $stage]
+  fail_unless_waived utilization-$stage [format "utilization %.2f%% outside %.1f to %.1f%% at the %s stage" \
+    $utilization $low $high $stage]
 } else {
   pass [format "utilization %.2f%% (cells %.1f um2, macros %.1f um2)" $utilization $cell_area $macro_area]
 }
@@ -553,4 +567,8 @@ if {$failures} {
   puts "check_floorplan: $failures failures on $::env(CHECK_DEF)"
   exit 1
 }
-puts "check_floorplan: passed on $::env(CHECK_DEF)"
+if {$waived} {
+  puts "check_floorplan: passed on $::env(CHECK_DEF), with $waived waived item"
+} else {
+  puts "check_floorplan: passed on $::env(CHECK_DEF)"
+}
