@@ -617,6 +617,15 @@ other cells at an average near 0.108 um2 (a ``NAND2x1`` is 0.087 um2 and an
 (8,900 + 2,573) / 0.54 = 21,246 um2, and with W = 2H the core is 206.1 x 103.1 um.
 These figures hold until the first synthesis gives the cell area.
 
+The outline was then sized once from the netlist of the window of 9 (7,934 um2 of cells
+at their scan twins' area) and frozen as coordinates, 199.26 by 100.71 um with a core
+of 197.1 by 98.55 um, so that later releases keep the die and the pins. Release 1.3's
+netlist has fewer cells and fills that core to 51.9% at the floorplan stage, under the
+54% starting utilization (53% to 55% in the floorplan check). The check still reports
+the item, marked as waived with this reason, and passes on the others. Keeping 54%
+would take a core about 3.8% smaller, which moves every pin and M9 strap that release
+1.2 delivered.
+
 ::
 
     north pins:   core 0  |  core 1  |  core 2  |  core 3
