@@ -390,7 +390,7 @@ stage of the calibration pipeline, so that these registers hold without a multip
 It was reviewed against the requirements apart from its author, before the RTL landed.
 The reviewer wrote the plan into a scratch copy of the 1.2 RTL, ran the locked
 testbench on it in both simulators and synthesized it with the project's script. W1 to
-W5 are the findings. Runs 24 to 26 are listed in the run table.
+W5 are the findings. Runs 24 to 30 are listed in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +438,7 @@ W5 are the findings. Runs 24 to 26 are listed in the run table.
        effort. A later change of the text draws the cells anew.
      - medium
      - The count is taken from the final RTL at the effort the flow uses (39,746,
-       run 26) and stated with its margin in the design specification, Size.
+       run 30) and stated with its margin in the design specification, Size.
      - sign-off size and goals
    * - W5
      - The design specification named leaf gates only in the droop and calibration
