@@ -5,6 +5,105 @@ Each release is judged by one run of ``make signoff SIGNOFF_FLAGS=--release`` fr
 clean checkout with an empty ``build/`` folder, followed by ``make handoff``. The release
 itself is the commit that records the run. No release is tagged.
 
+Release 1.3
+-----------
+
+Release 1.3 was judged from a clean checkout of commit 4774a65 with an empty ``build/``
+folder. ``make signoff SIGNOFF_FLAGS=--release`` rebuilt every stage from synthesis, ran
+the whole sign-off with the release bars and then the project's checks; it took
+57 minutes (3,449 s). ``make handoff`` then wrote the hand-off set. The rebuilt layout is
+run 30 (``release_1_3.rst``): its netlist, DEF and LEF equal run 30's byte for byte, and
+its SPEF differs only in the date line. The record check compared the run with run 30's
+figures in ``runs/signoff.csv`` and passed on all 23.
+
+Three earlier attempts were discarded. Two were stopped for the changes that followed
+them (the hold repair's option moved into ``tools/``, and the floorplan check's waiver),
+and a sign-off process of the second outlived the stop and wrote into the third's output
+folder, which sign-off then refused to use. The run below is a fourth, on the third's
+commit, from a new clone and an empty folder.
+
+Sign-off
+~~~~~~~~
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 51 s
+    PASS  grid         7 of 7 items passed, 65 s
+    PASS  size         2 of 2 items passed, 75 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  structure    6 of 6 items passed, 85 s
+    PASS  crossings    6 of 6 items passed, 181 s
+    PASS  lvs          7 of 7 items passed, 315 s
+    PASS  equiv        6 of 6 items passed, 326 s
+    PASS  electrical   13 of 13 items passed, 739 s
+    PASS  parasitics   3 of 3 items passed, 739 s
+    PASS  slack        36 of 36 items passed, 744 s
+    PASS  corners      11 of 11 items passed, 744 s
+    PASS  routing      6 of 6 items passed, 1482 s
+    PASS  bench        17 of 17 items passed, 1493 s
+    PASS  macros       15 of 15 items passed, 1546 s
+    PASS  coverage     3 of 3 items passed, 1572 s
+    PASS  gatesim      24 of 24 items passed, 1961 s
+    PASS  drc          3 of 3 items passed, 1976 s
+    PASS  rtl          7 of 7 items passed, 2156 s
+    PASS  mutants      2 of 2 items passed, 2358 s
+    PASS  power        5 of 5 items passed, 2369 s
+    PASS  ir           2 of 2 items passed, 2460 s
+    PASS  constrained  19 of 19 items passed, 2633 s
+    PASS  clocks       22 of 22 items passed, 2633 s
+    PASS  exceptions   3 of 3 items passed, 2633 s
+    PASS  sdc          22 of 22 items passed, 2634 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS bourne_avs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Project checks
+~~~~~~~~~~~~~~
+
+::
+
+    clock_report SS: PASS insertion 309.9 ps (at most 350), skew 41.7 ps (at most 80), gates at most 110 ps, gated share 90.5% (at least 90%)
+    clock_report TT: PASS insertion 242.5 ps (at most 350), skew 44.2 ps (at most 80), gates at most 110 ps, gated share 90.5% (at least 90%)
+    clock_report FF: PASS insertion 204.6 ps (at most 350), skew 45.1 ps (at most 80), gates at most 110 ps, gated share 90.5% (at least 90%)
+    workload 18956.8 to 34611.1 ns: 23.098 mW standard cells
+    idle     34620.6 to 36978.1 ns: 0.897 mW standard cells
+    idle_power: PASS idle 3.88% of workload standard-cell power (target: at most 14%)
+    slvt_share: PASS 8.1% SLVT of 45680 standard cells (target: at most 32%)
+    scan_shift: PASS 4608 bits through 18 chains of 11791 flops, 0 mismatches (target: no mismatch)
+    reset_xcheck: PASS 0 unknown control outputs after reset in 3 runs on the RTL and the netlist (target: none)
+    layout_check: PASS bourne_avs.def held to the floorplan and scan targets
+    hist_saturation: PASS 192 bin reads, 2^46 - 3 plus samples holds at 2^46 - 1
+
+Hand-off
+~~~~~~~~
+
+::
+
+    check_views: passed on bourne_avs.lef and bourne_avs_slow.lib
+    check_views: passed on bourne_avs.lef and bourne_avs_fast.lib
+    handoff: PASS 11 files in /work/rel13/build/handoff, commit 4774a65d44b0ac3c0b30b98fde2fffa685922ef0
+
+    commit 4774a65d44b0ac3c0b30b98fde2fffa685922ef0
+
+    file                       bytes  sha256
+    bourne_avs.gds          74450216  40bee7fba76292ebce0a3345283629528165ec8d00451ecfe4a21ac02bc53ce2
+    bourne_avs.def          63864142  f2190d903b7ceb2a86d2fc5c5a950c652bafb7c2a8cd896af8d98a12788e9319
+    bourne_avs.v             6067463  11b9c0acbff9759717c079d7b74f43ce717283104230d97ab411f1631b8dbd5c
+    bourne_avs.spef         96754832  df3ef8539445ad891a2fe03cb0d9bcb6fd1ad64e78189a37a7ac505cb4b5cd29
+    bourne_avs.lef            156962  6b60b6db763c742a67a90cacf1eaf2cfc9946edd4f0218f491f0195fbd7e1323
+    bourne_avs_slow.lib      2860858  b62513d2f357c8a7dca4feccd49ad1f96f631fbb0c14fb89395579a955c430c7
+    bourne_avs_fast.lib      2794752  10f624f7441d0df02f473a22fecd69dc96cf64d71bdda4e8b389e7aca6b71338
+    bourne_avs_func.sdc       516014  b0e4af590b4f5472229a2ed7f46760298243559203d70f314fe9838b250b1913
+    bourne_avs_shift.sdc      517813  3a2a7167c7a88a5cd47533914d105b98192096a90553f73bfff9d47a3fa11127
+    clock_report.rst           10017  8791ae0266b65a3297b364133b26e74dabe5f4260ec8c150486752ef3b0e5fda
+    idle_power.log              3309  4ad320c9e116d2c0f901663ca226457539a929c163b1a2098fd116ad2dedee75
+
 Release 1.2
 -----------
 
