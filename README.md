@@ -36,7 +36,7 @@ Releases
 | 1.0 | a86a8fa | first signed-off layout (run 15) | release run of commit 7c9367b: `SIGNOFF PASS bourne_avs: 29 passed` |
 | 1.1 | 1f84669 | metal-only ECO on the 1.0 database: M8 straps and cut stacks over the register files bring the static drop within the block's 1.5% share (run 16) | release run of commit dcceb72: `SIGNOFF PASS bourne_avs: 29 passed` on the rebuilt run 15 and `SIGNOFF PASS bourne_avs-eco: 30 passed` on run 16 |
 | 1.2 | ba2d11e | new layout (run 23): polarity and hold-loop cells removed in the RTL, threshold words behind clock gates of their own, one sized delay cell per monitor input, M8 of the supply grid at 2.0 um on a 6 um pitch | release run of commit 0fb73ac: `SIGNOFF FAIL bourne_avs (not signed off): 27 passed; failed: goals, record` (the synthesized-cell goal open at 41,996 against 40,000, one record figure stale) |
-| 1.3 | the commit whose message begins "Release 1.3" | new layout (run 30): a clock gate for each settings word, each droop monitor's state and each calibration stage, synthesis at its highest effort, the routed repair on sign-off's extractor, and no hold padding beyond the repairs' margins | release run of commit 4774a65: `SIGNOFF PASS bourne_avs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
+| 1.3 | c1cf103 | new layout (run 30): a clock gate for each settings word, each droop monitor's state and each calibration stage, synthesis at its highest effort, the routed repair on sign-off's extractor, and no hold padding beyond the repairs' margins | release run of commit 4774a65: `SIGNOFF PASS bourne_avs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
 
 No release is tagged; each is named by its commit. `make signoff` on main builds
 release 1.3 and runs its sign-off. Release 1.2 is rebuilt from commit ba2d11e in a fresh
