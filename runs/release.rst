@@ -104,6 +104,26 @@ Hand-off
     clock_report.rst           10017  8791ae0266b65a3297b364133b26e74dabe5f4260ec8c150486752ef3b0e5fda
     idle_power.log              3309  4ad320c9e116d2c0f901663ca226457539a929c163b1a2098fd116ad2dedee75
 
+Repeat on a new machine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The build machine was replaced after the release run, and its cache with it. The release
+run was repeated on 2026-12-21 from a clean clone of commit 60eeb11, whose code equals
+4774a65's, with an empty ``build/`` folder and the same tool versions (sign-off 1.6d;
+``tools/README.rst`` for the rest). ``make signoff SIGNOFF_FLAGS=--release`` took 53 minutes
+(3,187 s) and ended as before::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS bourne_avs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every project check passed with the figures above, and ``make handoff`` ended
+``handoff: PASS 11 files``. The netlist, DEF, LEF, both timing views and both SDCs equal
+those of the release run byte for byte. The SPEF differs in its date line. The GDS, whose
+header carries the date of the run, was not compared further. CI (``.ci/run``) passed on
+a second clean clone of 60eeb11 in 17.9 minutes, with only PATH, an empty HOME,
+PYTHON_EXE and FLOW_HOME set.
+
 Release 1.2
 -----------
 

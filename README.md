@@ -23,7 +23,10 @@ manifest (`runs/release.rst`). The release run rebuilt run 30, whose figures wer
 beforehand (`runs/signoff.csv`): its netlist, DEF and LEF are byte for byte those of run
 30. The figures below, which name their run, therefore hold for commit 4774a65. CI
 (`.ci/run`) passed on a clean clone of that commit, with only PATH, an empty HOME and
-PYTHON_EXE set, in 17.5 minutes. Release 1.3 meets the synthesized-cell goal that release 1.2 left open,
+PYTHON_EXE set, in 17.5 minutes. On a replaced build machine, with the same tool versions,
+both were repeated from a clean clone of commit 60eeb11, whose code is 4774a65's: the release
+run ended with the same sign-off line in 53 minutes, and its netlist, DEF, LEF and timing views
+equal the first run's (`runs/release.rst`). Release 1.3 meets the synthesized-cell goal that release 1.2 left open,
 with a clock gate for each register that holds between writes, and its layout pads hold
 only where sign-off needs it (`runs/release_1_3.rst`). The run records are in
 `runs/README.rst`, and the hand-off to chip integration in `doc/integration.rst`.
