@@ -157,8 +157,9 @@ What is open
 - The layout tool's own drop analysis reads the register files some millivolts above
   sign-off's (`tools/README.rst`). On run 30, as rebuilt by the repeated release run,
   `make drop` reads 11.32 mV (1.62%) on VDD and 14.08 mV (2.01%) on VSS in the layout tool,
-  against 9.75 mV (1.39%) and 7.83 mV (1.12%) in the open tool that sign-off runs, both worst
-  at register-file feed points. Sign-off's 1.39% is the figure that the goal judges; the
+  against 9.75 mV (1.39%) and 7.83 mV (1.12%) in the open tool that sign-off runs. Each
+  is worst at a register file's feed point, except the open tool's VSS reading, which is
+  worst at a standard cell. Sign-off's 1.39% is the figure that the goal judges; the
   cause of the gap in the layout tool was not found.
 - Histogram count saturation is checked only by the unit test of the histogram bank on
   RTL. The bench may not reach inside the design, the ring cannot write counts, and
