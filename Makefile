@@ -390,6 +390,30 @@ lockstep-bad:
 	  else echo "lockstep_bad $$unit: FAIL the comparison did not find the fault (exit $$result)"; status=1; fi; \
 	done; exit $$status
 
+# the same units proved equal at their ports to the release 1.2 units, with scan_en held low
+PORT_PROOF_DIR := $(CURDIR)/build/port_proof
+PORT_PROOF := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PORT_PROOF_BASE=0477737 THREADS=4 bash tools/port_proof.sh
+
+.PHONY: port-proof port-proof-bad
+
+port-proof:
+	@status=0; for unit in $(LOCKSTEP_UNITS); do \
+	  $(PORT_PROOF) $$unit $(PORT_PROOF_DIR)/$$unit || status=1; done; exit $$status
+
+# the faults of lockstep-bad, each of which the proof must refute with a difference
+port-proof-bad:
+	@mkdir -p $(PORT_PROOF_DIR)/bad
+	@sed "s/RESET(8'hff)) u_loop_vmax/RESET(8'hfe)) u_loop_vmax/" rtl/reg_access.sv > $(PORT_PROOF_DIR)/bad/reg_access.sv
+	@sed 's/(rst || sample_valid\[m\])/(sample_valid[m])/' rtl/droop_filter.sv > $(PORT_PROOF_DIR)/bad/droop_filter.sv
+	@sed 's/\.enable      (b_valid_q)/.enable      (a_valid_q)/' rtl/calibration.sv > $(PORT_PROOF_DIR)/bad/calibration.sv
+	@status=0; for unit in $(LOCKSTEP_UNITS); do \
+	  if cmp -s rtl/$$unit.sv $(PORT_PROOF_DIR)/bad/$$unit.sv; then \
+	    echo "port_proof_bad $$unit: FAIL the copy has no fault, the edited line has changed"; status=1; continue; fi; \
+	  $(PORT_PROOF) $$unit $(PORT_PROOF_DIR)/bad_$$unit $(PORT_PROOF_DIR)/bad/$$unit.sv; result=$$?; \
+	  if [ $$result -eq 1 ]; then echo "port_proof_bad $$unit: fault found"; \
+	  else echo "port_proof_bad $$unit: FAIL the proof did not refute the fault (exit $$result)"; status=1; fi; \
+	done; exit $$status
+
 # hand-off set: the views with the clock report and idle power of the same layout, and a manifest
 HANDOFF_SET := $(CURDIR)/build/handoff
 HANDOFF_VIEWS := $(VIEWS)
