@@ -997,3 +997,11 @@ reset value, a gate enable without the reset, and a stage gate with the wrong en
 The benches compare the ports only, with ``scan_en`` low and without delays. A gate
 enable that is wider than needed passes them, because it changes nothing at the
 ports.
+
+``make port-proof`` proves the same three units equal at their ports to their release
+1.2 copies with the equivalence checker, with ``scan_en`` held low, registers not
+paired and one reset tick at the start. The 1.3 unit is synthesized, and its netlist
+is proved equal to both releases' RTL. ``make port-proof-bad`` shows each planted fault
+of the lockstep benches refuted with a difference. The proof leaves out scan mode,
+glitches and crossings between the register access's clocks, and droop windows other
+than the block's.

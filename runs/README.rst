@@ -342,6 +342,8 @@ The records below give the failing figures, the cause and the change that follow
   sign-off's, its cause in the repair's extraction and the fix.
 - ``release_1_3.rst``: runs 24 to 30 of release 1.3, the synthesis trials, the clock gates
   of the held registers, the hold margins and padding, and the figures against run 23.
+- ``port_proof.rst``: the three units changed in release 1.3 proved equal at their ports
+  to their release 1.2 copies, with the planted faults and what the proof leaves out.
 
 .. image:: layout.png
    :width: 800

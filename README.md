@@ -93,7 +93,9 @@ What is closed
   cells that the platform bars was tried first and raised the count in every form
   (`runs/release_1_3.rst`, `tools/README.rst`). The plan was reviewed before it landed
   (design review, Release 1.3 review, W1 to W5), and the lockstep benches ran each
-  changed unit beside its release 1.2 copy without a mismatch (`make lockstep`).
+  changed unit beside its release 1.2 copy without a mismatch (`make lockstep`). Each of
+  the three units was then proved equal at its ports to its release 1.2 copy, with `scan_en`
+  low (`make port-proof`, `runs/port_proof.rst`, on the files of commit c6de8f6).
 - Hold that agrees with sign-off: the routed repair read the layout with the layout
   tool's own extractor, which gives about 15% more capacitance per net than the one
   sign-off runs, and read the monitor inputs up to 6 ps better than sign-off
@@ -148,10 +150,10 @@ What is open
   specification, Constraints). Sign-off's worst setup is +21.4 ps at SS.
 - The mutant that inverts one bit of one window entry's read survives (29 of 30 and 20 of
   20 caught, above the bars). The testbench is locked, so it cannot take a new test.
-- No formal proof at the ports between the 1.2 and 1.3 RTL was made. The lockstep benches
-  compare the changed units' ports on random traffic with `scan_en` low and without
-  delays; a gate enable wider than needed passes them. Sign-off's rtl check leaves some
-  compare points to random cycles.
+- The port proof of the three units changed in release 1.3 (`make port-proof`,
+  `runs/port_proof.rst`) holds `scan_en` low and leaves out glitches and crossings between
+  the register access's clocks. A gate enable wider than needed passes it, as it passes
+  the lockstep benches. Sign-off's rtl check leaves some compare points to random cycles.
 - The M8 straps are at the widest M8 and its wide-metal spacing. Sign-off's DRC deck
   samples the die's windows, and no whole-die run of the flow's deck was made.
 - The layout tool's own drop analysis reads the register files some millivolts above
@@ -211,6 +213,7 @@ layout, equivalence of the placed netlist with the RTL).
 | `make handoff` | the hand-off set in `build/handoff/`: views, clock report and idle power of the final layout, read back against the RTL ports and the pin plan (`make check-views`), with a manifest |
 | `make hold-census`, `make census` | hold buffers of a layout by stage and by endpoint class; inverters by driver and load, and standard-cell power by group |
 | `make lockstep` | the droop filter, calibration unit and register access run beside their release 1.2 copies on random traffic, every output compared at every cycle (`make lockstep-bad` shows each bench failing on a planted fault) |
+| `make port-proof` | the same three units proved equal at their ports to their release 1.2 copies, with `scan_en` low (`make port-proof-bad` shows each planted fault refuted) |
 | `make hold-correlation` | the routed repair's hold at FF on the final layout beside a sign-off hold report, endpoint by endpoint |
 
 `build/` may be a link to a cache folder; every stage is redone when the
