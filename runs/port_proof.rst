@@ -12,6 +12,8 @@ held at 0, ``rst`` is asserted for one tick at the start and is free after it, a
 calibration SRAM is compared at its pins. The settings are in ``tools/README.rst``.
 
 The runs below were made on 2026-12-21 with the files of commit c6de8f6, at 4 threads.
+A repeat on commit 30831dd gave the same verdicts, the droop filter in 434 s with CI
+running beside it.
 
 Results
 -------

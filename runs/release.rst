@@ -122,7 +122,8 @@ Every project check passed with the figures above, and ``make handoff`` ended
 those of the release run byte for byte. The SPEF differs in its date line. The GDS, whose
 header carries the date of the run, was not compared further. CI (``.ci/run``) passed on
 a second clean clone of 60eeb11 in 17.9 minutes, with only PATH, an empty HOME,
-PYTHON_EXE and FLOW_HOME set.
+PYTHON_EXE and FLOW_HOME set, and again on a clean clone of commit 30831dd, which adds
+the port proof, in 17.9 minutes with PATH, an empty HOME and PYTHON_EXE.
 
 Release 1.2
 -----------
