@@ -20,9 +20,9 @@ Results
 
 ::
 
-    port_proof droop_filter: PASS in 353 s against 0477737 (netlist against its RTL in 5 s), EQUIVALENT (exit 0)
-    port_proof calibration: PASS in 6 s against 0477737 (netlist against its RTL in 5 s), EQUIVALENT (exit 0)
-    port_proof reg_access: PASS in 11 s against 0477737 (netlist against its RTL in 2 s), EQUIVALENT (exit 0)
+    port_proof droop_filter: PASS in 353 s against 0477737 (netlist against its RTL in 5 s)
+    port_proof calibration: PASS in 6 s against 0477737 (netlist against its RTL in 5 s)
+    port_proof reg_access: PASS in 11 s against 0477737 (netlist against its RTL in 2 s)
 
 .. list-table::
    :header-rows: 1
