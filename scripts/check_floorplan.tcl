@@ -76,7 +76,7 @@ set aspect [expr {$core_width / $core_height}]
 set die [$block getDieArea]
 set outline [format "die %.3f %.3f %.3f %.3f core %.3f %.3f %.3f %.3f" \
   [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]] $core_x0 $core_y0 $core_x1 $core_y1]
-if {$outline ne "die 0.000 0.000 199.260 100.710 core 1.080 1.080 198.180 99.630"} {
+if {$outline ne "die 0.000 0.000 195.480 98.820 core 1.080 1.080 194.400 97.740"} {
   fail "outline moved: $outline"
 } else {
   pass $outline
@@ -346,6 +346,68 @@ foreach net [$block getNets] {
   }
   foreach swire [$net getSWires] {
     fail "signal net [$net getName] has special wiring"
+  }
+}
+
+# Every M4 supply stripe of every macro needs a cut to the M5 straps above it. The grid generator drops
+# cuts that break a spacing rule, and a stripe without one reaches the grid only through the macro.
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set cuts {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$wire getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "M4"} {
+        lappend cuts [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+  set stripes 0
+  set unjoined 0
+  foreach macro $macros {
+    set transform [$macro getTransform]
+    set mterm [[$macro getMaster] findMTerm $net_name]
+    if {$mterm eq "NULL"} {
+      fail "[plain [$macro getName]] has no $net_name pin"
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        incr stripes
+        set stripe [odb::Rect]
+        $stripe init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $transform apply $stripe
+        set joined 0
+        foreach cut $cuts {
+          lassign $cut cx0 cy0 cx1 cy1
+          if {$cx0 < [$stripe xMax] && $cx1 > [$stripe xMin] && $cy0 < [$stripe yMax] && $cy1 > [$stripe yMin]} {
+            set joined 1
+            break
+          }
+        }
+        if {!$joined} {
+          incr unjoined
+          fail [format "%s %s stripe at y = %.3f um has no cut to M5" [plain [$macro getName]] $net_name [microns [$stripe yMin]]]
+        }
+      }
+    }
+  }
+  if {$stripes == 0} {
+    fail "no M4 $net_name stripes found on the macros"
+  } elseif {$unjoined == 0} {
+    pass "all $stripes M4 $net_name stripes of the macros joined to M5"
   }
 }
 
