@@ -240,13 +240,8 @@ CHECK_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_
   $(ASAP7_LEF)/fakeregfile_32x46.lef $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeram7_256x32.lef
 CHECK := LEF_FILES="$(CHECK_LEFS)" FLOW_CONFIG=flow/config.mk $(PNR_EXE) -exit scripts/check_floorplan.tcl
 
-# The outline is frozen at the die and pins of release 1.2, and release 1.3's smaller netlist fills it to
-# under the 54% starting utilization at the floorplan stage; that item is reported and waived.
-FLOORPLAN_WAIVED := CHECK_WAIVED=utilization-floorplan \
-  CHECK_WAIVED_REASON='outline frozen at the die and pins of release 1.2, which release 1.3 fills to under 54% (design specification, Floorplan)'
-
 check-floorplan: place
-	CHECK_DEF=$(FLOW_DIR)/floorplan.def CHECK_STAGE=floorplan $(FLOORPLAN_WAIVED) $(CHECK) > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	CHECK_DEF=$(FLOW_DIR)/floorplan.def CHECK_STAGE=floorplan $(CHECK) > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(FLOW_DIR)/check_floorplan.log; exit $$status
 	CHECK_DEF=$(FLOW_DIR)/placed.def CHECK_STAGE=placed $(CHECK) > $(FLOW_DIR)/check_placed.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(FLOW_DIR)/check_placed.log; exit $$status
@@ -315,7 +310,7 @@ clock-report:
 	  $(SCRIPT_ENV) CLOCK_CORNER=$$corner CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) \
 	    CLOCK_TABLE=$(SCRIPTS_DIR)/clock_report/$$corner.rst $(PNR_EXE) -exit scripts/clock_report.tcl \
 	    > $(SCRIPTS_DIR)/clock_report/$$corner.log 2>&1 || status=1; \
-	  grep -E '^(clock_report|note|sinks|enable slack|insertion (typical|latest))' $(SCRIPTS_DIR)/clock_report/$$corner.log || { echo "clock_report $$corner: FAIL no verdict"; status=1; }; \
+	  grep -E '^(clock_report|note|sinks|enable slack|insertion (typical|latest)|clock (pmc|ring)_clk)' $(SCRIPTS_DIR)/clock_report/$$corner.log || { echo "clock_report $$corner: FAIL no verdict"; status=1; }; \
 	  cat $(SCRIPTS_DIR)/clock_report/$$corner.rst >> $(SCRIPTS_DIR)/clock_report/clock_report.rst 2>/dev/null; done; exit $$status
 
 idle-power: $(SCRIPTS_DIR)/cells/stamp
@@ -413,6 +408,28 @@ port-proof-bad:
 	  if [ $$result -eq 1 ]; then echo "port_proof_bad $$unit: fault found"; \
 	  else echo "port_proof_bad $$unit: FAIL the proof did not refute the fault (exit $$result)"; status=1; fi; \
 	done; exit $$status
+
+# signal pins of the final LEF by edge and order against a reference LEF, such as a release's hand-off
+PIN_ORDER_REFERENCE ?=
+PIN_ORDER_DIR := $(SCRIPTS_DIR)/pin_order
+
+.PHONY: pin-order pin-order-bad
+
+pin-order:
+	@test -n "$(PIN_ORDER_REFERENCE)" || { echo "pin_order: FAIL no PIN_ORDER_REFERENCE given"; exit 1; }
+	@python3 scripts/pin_order.py --reference $(PIN_ORDER_REFERENCE) --lef $(HANDOFF)/bourne_avs.lef
+
+# a copy of the final LEF with two neighbouring pins swapped must fail against the LEF itself
+pin-order-bad:
+	@mkdir -p $(PIN_ORDER_DIR)
+	@sed -e 's/PIN mon_code\[0\]$$/PIN swap_pin/' -e 's/END mon_code\[0\]$$/END swap_pin/' \
+	  -e 's/PIN mon_code\[1\]$$/PIN mon_code[0]/' -e 's/END mon_code\[1\]$$/END mon_code[0]/' \
+	  -e 's/PIN swap_pin$$/PIN mon_code[1]/' -e 's/END swap_pin$$/END mon_code[1]/' \
+	  $(HANDOFF)/bourne_avs.lef > $(PIN_ORDER_DIR)/swapped.lef
+	@! cmp -s $(HANDOFF)/bourne_avs.lef $(PIN_ORDER_DIR)/swapped.lef || { echo "pin_order_bad: FAIL the copy has no swapped pins"; exit 1; }
+	@python3 scripts/pin_order.py --reference $(HANDOFF)/bourne_avs.lef --lef $(PIN_ORDER_DIR)/swapped.lef; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "pin_order_bad: swapped pins found"; \
+	  else echo "pin_order_bad: FAIL the comparison did not find the swapped pins (exit $$status)"; exit 1; fi
 
 # hand-off set: the views with the clock report and idle power of the same layout, and a manifest
 HANDOFF_SET := $(CURDIR)/build/handoff

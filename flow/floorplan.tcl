@@ -19,12 +19,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The outline is frozen with the RTL. It was sized once from the netlist of the window of 9: 7,934.0 um2
-# of cells (flops at their scan twins' area) and 2,572.8 um2 of macros at 54% give 19,457 um2 of core.
-# In a 2:1 rectangle that rounds to 365 rows of 0.27 um by 3,650 sites of 0.054 um (19,424 um2). Four rows of margin on
-# every side leave room for the pins and the ends of the power straps.
-set ::env(CORE_AREA) "1.080 1.080 198.180 99.630"
-set ::env(DIE_AREA) "0 0 199.260 100.710"
+# The outline is frozen as coordinates. It was sized from the netlist of release 1.3: 7,496.7 um2 of cells
+# (flops at their scan twins' area) and 2,572.8 um2 of macros at 54% give 18,647 um2 of core. In a 2:1
+# rectangle that rounds to 358 rows of 0.27 um by 3,580 sites of 0.054 um (18,686 um2). Four rows of margin
+# on every side leave room for the pins and the ends of the power straps.
+set ::env(CORE_AREA) "1.080 1.080 194.400 97.740"
+set ::env(DIE_AREA) "0 0 195.480 98.820"
 lassign $::env(CORE_AREA) x0 y0 x1 y1
 set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um at %.1f%%" \

@@ -75,6 +75,12 @@ set banks [macros_of fakeregfile_32x46]
 if {[llength $banks] != 8} {
   error "expected eight fakeregfile_32x46 histogram banks, found [llength $banks]"
 }
+# The upper row stands clear of the lower by M4's wide-metal spacing, in whole M4 pitches to keep its pins on
+# tracks. Abutted, its lowest VSS stripe lies 0.048 um above the lower file's M4 obstruction, and the grid
+# generator drops the cuts to that stripe for their spacing. One pitch apart, the two obstructions break
+# the wide-metal spacing of 0.072 um.
+set m4 [[ord::get_db_tech] findLayer M4]
+set row_gap [expr {int(ceil(double([$m4 getSpacing 1000 1000]) / [$m4 getPitch])) * [$m4 getPitch] / $units}]
 foreach inst $banks {
   if {![regexp {(?:g_hist|u_hist)\[(\d)\]} [string map {\\ {}} [$inst getName]] -> core]} {
     error "no core index in histogram bank [$inst getName]"
@@ -82,6 +88,6 @@ foreach inst $banks {
   set column [expr {$core % 4}]
   set row [expr {$core < 4 ? 1 : 0}]
   set x [expr {$core_x0 + $column * ([width_of $inst] + $::env(HIST_CHANNEL))}]
-  set y [expr {$core_y0 + $row * [height_of $inst]}]
+  set y [expr {$core_y0 + $row * ([height_of $inst] + $row_gap)}]
   place_at $inst $x $y MY
 }

@@ -8,7 +8,9 @@ set core_x0 [expr {[$core xMin] / $units}]
 set core_x1 [expr {[$core xMax] / $units}]
 set core_y0 [expr {[$core yMin] / $units}]
 set core_y1 [expr {[$core yMax] / $units}]
-set keepout $::env(MACRO_KEEPOUT)
+# Pins keep the macros' keep-out from their edges, and 0.1 um more, because the macros move by up to
+# 0.06 um when their pins are put on tracks.
+set clearance [expr {$::env(MACRO_KEEPOUT) + 0.1}]
 
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
@@ -53,8 +55,8 @@ proc core_pins {core} {
 }
 
 # north edge, cores 0 to 3 between the calibration and trace SRAMs
-set north_start [expr {$core_x0 + $calibration_width + $keepout}]
-set north_end [expr {$core_x1 - $trace_width - $keepout}]
+set north_start [expr {$core_x0 + $calibration_width + $clearance}]
+set north_end [expr {$core_x1 - $trace_width - $clearance}]
 set stretch [expr {($north_end - $north_start) / 4}]
 for {set core 0} {$core < 4} {incr core} {
   set start [expr {$north_start + $core * $stretch}]
@@ -62,17 +64,17 @@ for {set core 0} {$core < 4} {incr core} {
 }
 
 # south edge, cores 4 to 7 between the histogram banks and the trace SRAM
-set south_start [expr {$core_x0 + $histogram_span + $keepout}]
-set south_end [expr {$core_x1 - $trace_width - $keepout}]
+set south_start [expr {$core_x0 + $histogram_span + $clearance}]
+set south_end [expr {$core_x1 - $trace_width - $clearance}]
 set stretch [expr {($south_end - $south_start) / 4}]
 for {set core 4} {$core < 8} {incr core} {
   set start [expr {$south_start + ($core - 4) * $stretch}]
   place_row [core_pins $core] M5 x $start [expr {$start + $stretch}] 0
 }
 
-# east edge between the trace SRAMs: throttle of cores 0 to 3, PMC, throttle of cores 4 to 7
-set east_start [expr {$core_y0 + $trace_height + $keepout}]
-set east_end [expr {$core_y1 - $trace_height - $keepout}]
+# east edge between the trace SRAMs, from the south: throttle of cores 7 to 4, PMC, throttle of cores 3 to 0
+set east_start [expr {$core_y0 + $trace_height + $clearance}]
+set east_end [expr {$core_y1 - $trace_height - $clearance}]
 set east_pins {}
 for {set bit 15} {$bit >= 8} {incr bit -1} {
   lappend east_pins "thr_level\[$bit\]"
@@ -91,8 +93,10 @@ for {set bit 7} {$bit >= 0} {incr bit -1} {
 place_row $east_pins M4 y $east_start $east_end $die_x1
 
 # west edge between the histogram banks and the calibration SRAM, mclk at mid-height
-set west_start [expr {$core_y0 + 2 * $regfile_height + $keepout}]
-set west_end [expr {$core_y1 - $calibration_height - $keepout}]
+set m4 [[ord::get_db_tech] findLayer M4]
+set row_gap [expr {int(ceil(double([$m4 getSpacing 1000 1000]) / [$m4 getPitch])) * [$m4 getPitch] / $units}]
+set west_start [expr {$core_y0 + 2 * $regfile_height + $row_gap + $clearance}]
+set west_end [expr {$core_y1 - $calibration_height - $clearance}]
 set middle [expr {($core_y0 + $core_y1) / 2}]
 set lower {}
 set upper {}

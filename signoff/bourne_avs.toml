@@ -81,3 +81,8 @@ max = 40000
 [[goal]]
 figure = "power_mw"
 max = 97.9
+
+# release 1.4: the outline sized again from release 1.3's netlist at 54% (design specification, Floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 19318
