@@ -411,6 +411,39 @@ if {[llength $breakdown]} {
     puts [format "insertion %-8s %s: %s" $sink $name [join [lmap row $breakdown { string cat [lindex $row 0] " " [lindex $row $column] }] {, }]]
   }
 }
+# the other two clocks at their registers, through their buffers
+foreach clock_name {pmc_clk ring_clk} {
+  set clock_port [$block findBTerm $clock_name]
+  if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
+    fail_now "no $clock_name port in $database"
+  }
+  set clock_sinks {}
+  set clock_nets [list [$clock_port getNet]]
+  while {[llength $clock_nets]} {
+    set clock_nets [lassign $clock_nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|CKINV|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend clock_nets [$output getNet]
+          }
+        }
+      } else {
+        lappend clock_sinks $iterm
+      }
+    }
+  }
+  if {![llength $clock_sinks]} {
+    fail_now "no register on the $clock_name network"
+  }
+  lassign [spread $clock_sinks] clock_low clock_mean clock_high
+  puts [format "clock %s: %d sinks, arrival %s to %s ps, mean %s ps" $clock_name [llength $clock_sinks] $clock_low $clock_high $clock_mean]
+}
+
 set any_gate [expr {$gated_flops + [set "flops(capture gates)"]}]
 puts [format "flops behind a regional gate: %d of %d (%.1f%%), behind any gate with the capture gates: %d (%.1f%%)" \
   $gated_flops $total_flops $share $any_gate [expr {100.0 * $any_gate / $total_flops}]]
