@@ -89,12 +89,14 @@ export PORT_DELAY_CELLS = HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_
 export PORT_DELAY_MARGIN = 10
 # Hold margins of the repairs, in ps. The input delays count from the register nearest the mean clock
 # arrival at both corners in the flow's session, and nearest the FF mean in sign-off's; in run 29 the
-# two choices put every mclk input 1.4 to 1.6 ps better in the flow than in sign-off. The routed
-# repair therefore keeps 7 ps on the inputs' registers, by delay cells as for the monitor inputs, and
-# 5 ps elsewhere, where it reads hold below sign-off: a margin of 6 for every endpoint put 370 hold
-# buffers on register paths in run 26. The shift-mode repair after the tree works on placement
-# estimates, and routing took 1.6 ps from the ring reset input's hold in run 25.
+# two choices put every mclk input 1.4 to 1.6 ps better in the flow than in sign-off, and in run 34
+# 0.2 to 0.5 ps worse. The routed repair therefore keeps 7 ps on the inputs' registers, by delay cells
+# as for the monitor inputs, and 5 ps elsewhere, where it reads hold below sign-off: a margin of 6 for
+# every endpoint put 370 hold buffers on register paths in run 26. The reset inputs have a hold check
+# in the shift mode alone, which the shift-mode repair after the tree pads on placement estimates.
+# Routing took 1.6 ps from the ring reset input's hold in run 25 and 3.1 ps in run 34, which left it
+# at 4.9 ps, so that repair keeps 10 ps.
 export ECO_HOLD_MARGIN = 5
 export ECO_PORT_HOLD_MARGIN = 7
 export ECO_PORT_HOLD_PORTS = mon_code* mon_valid* mon_edge* scan_in*
-export SHIFT_HOLD_MARGIN = 8
+export SHIFT_HOLD_MARGIN = 10
