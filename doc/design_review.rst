@@ -459,3 +459,115 @@ glitch-free, no setting is read in another clock domain, and the gated share sta
 90.5%. Layout, sign-off and a formal proof at the ports were outside the review. The
 lockstep benches (``make lockstep``) later ran each changed unit beside its 1.2 copy on
 the same random traffic (design specification, Verification).
+
+Release 1.4 review
+------------------
+
+The plan of release 1.4 sizes the outline again from release 1.3's netlist, at 54%
+starting utilization, and moves every pin, macro, strap and the mclk trunk with it
+(design specification, Floorplan, Power grid and Clocking). It was reviewed against the
+requirements apart from its author, on the specification, the floorplan, macro, pin and
+grid scripts, the floorplan and a first global route of the new outline (run 31), and
+run 30's clock report and drop tables. The reviewer placed the macros and drew the grid
+again on copies of that floorplan. F1 to F11 are the findings. Runs 31 to 35 are listed
+in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The plan said M8 and M9 keep their strap counts. Release 1.3 had 17 VSS M8
+       straps and 13 VSS M9 straps, the last over the trace SRAMs, ending 0.3 um
+       inside the east edge. The smaller core fits 16 and 12 of each net at the same
+       pitches, and the last M9 strap ends 9.3 um inside the east edge.
+     - medium
+     - The pitches stay, because the register files' straps set the drop and keep
+       their places. Power grid gives the counts and edges. Each trace SRAM keeps one
+       VDD and one VSS M9 strap, and its drop is measured on the new layout.
+     - ``make drop`` and sign-off, run 35
+   * - F2
+     - The integration notes still gave release 1.3's outline, die area, supply pins,
+       ``mclk`` position and pin spans.
+     - medium
+     - The tables give the LEF of run 35.
+     - integration notes, ``make check-views``
+   * - F3
+     - The plan gave the east order from the top, but the pins run from the south
+       with ``thr_level[15]``, and the pin script's comment named the cores in the
+       wrong order.
+     - low
+     - Pins gives the order from the south, and the comment names cores 7 to 4 first.
+     - ``make pin-order`` against release 1.3's LEF
+   * - F4
+     - The span above ``mclk`` holds 20 pins, not 19, at 3.5 tracks a pin.
+     - low
+     - Pins gives 20 pins, 3.23 um and 0.162 um (3.4 tracks) with the clearance of F5.
+     - this specification, LEF of run 35
+   * - F5
+     - The pin spans counted 2 um from the macros' nominal corners, and the macros
+       move by up to 0.06 um onto tracks: ``ring_out_data[0]`` lay 1.992 um from the
+       calibration SRAM.
+     - low
+     - The spans keep 2.1 um from the nominal corners.
+     - LEF of run 35 (nearest pin 2.09 um from a macro)
+   * - F6
+     - The pin channel east of the fourth register-file column has no neighbour, and
+       its outer 2 um holds rows, against the plan's text.
+     - low
+     - Keep-outs says so. The rows there are those of release 1.3.
+     - this specification
+   * - F7
+     - The first global route of the new outline had 25 gcells over the adjusted
+       capacity, worst by 3 tracks, all over the east register-file column, carrying
+       the data and tie nets of ``g_hist[5]`` and ``g_hist[6]``.
+     - medium
+     - None in the floorplan. Run 30 had the same hot spot (19 gcells, at x = 34.2 to
+       36.5 um) and routed clean, and every such edge has free tracks. Run 35 has 28
+       such edges and no edge short of tracks, and routes without a marker. The one
+       fault that these channels caused, an ECO hold cell into a 24 um wire to a
+       register file pin at 321 ps of slew (run 33), is fixed in the routed repair.
+     - global and detailed route, run 35
+   * - F8
+     - The trunk estimate used the 98 um route, and left out the capture root and the
+       five direct roots that the trunk also carries (28.1 fF, not 16.5 fF). The same
+       sum then gives 105.9 ps, not 97 ps.
+     - low
+     - Trunk gives the sum with the full load, as a bound, beside the routed figures.
+     - clock report, run 35 (58.7 ps at SS)
+   * - F9
+     - The capture gates' table claims 116.5 to 159.1 ps of enable margin. Sign-off of
+       run 30 read 40.2 ps, with 222.6 ps from pin to ENA and L - G at 106.6 ps, so a
+       rank 40 ps early would leave about 7 ps.
+     - medium
+     - Capture gates gives the measured path and margin beside the plan's estimate.
+     - sign-off and clock report, run 35 (25.1 ps at SS, see the run record)
+   * - F10
+     - The plan said only M5 and M7 move on the trace and calibration SRAMs. The
+       calibration SRAM keeps its vertical straps and moves under M6 and M8, and the
+       odd trace SRAM moves under every layer.
+     - low
+     - Power grid lists the layers that move on each macro.
+     - this specification
+   * - F11
+     - On run 30 the layout tool read 1.618% and 1.543% of VDD drop at the register
+       files of the fourth column, over the block's 1.5% share, where sign-off read
+       1.392% and 1.319%. The plan quoted sign-off's figure alone.
+     - low
+     - Power grid gives both programs' readings of run 35 and where their gap lies,
+       and states that sign-off's figure is the one that the goal judges.
+     - ``make drop``, run 35
+
+The review also worked the outline's arithmetic (358 rows and 3,580 sites, 53.98% in
+the floorplan check with the tie cells), the macro places after the move onto tracks,
+the register files' cuts before and after the rows stood apart, the straps over the
+register files (M7, M8 and M9 unchanged), the pin counts, edges, layers and order
+against release 1.3, ``mclk`` at y = 49.404 um, the trunk and the hub-to-capture-gate
+distances against the insertion and gate-arrival limits (every distance equal or
+shorter), the west edge and the gap between the trace SRAMs for congestion, and the
+first try's setup at SS, and found no fault in them.

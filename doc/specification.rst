@@ -360,8 +360,15 @@ takes about 10 ps more.
      - 159.1
      - 116.5
 
-The margin also covers a capture rank whose leaves arrive up to 40 ps earlier than
-the mean, which is the most the skew target allows.
+The table is the plan's estimate. As built the path is longer and L - G larger: the
+gate is an ``ICGx4_ASAP7_75t_R`` behind the tree's capture root, the valid pins reach
+it through their port buffers and the wire along the stretch, and on run 30 sign-off
+read 222.6 ps from pin to ENA with L - G at 106.6 ps. Sign-off's worst capture-gate
+enable setup at SS was 40.2 ps on run 30, 50.4 ps on run 34 and is 25.1 ps on run 35
+(``u_input.g_core[7]``), where the repairs gave the enable's OR gates LVT and RVT
+cells. The clock report gives the same margin for each layout. The margin is timed with
+the capture ranks' real arrivals, which on run 35 lie from 16.7 ps before to 15.7 ps
+after the mean at SS, so the plan's allowance for a rank 40 ps early is not needed.
 
 Why a hub gate misses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -426,6 +433,15 @@ close to rely on. The trunk route is therefore drawn at double width, which halv
 its resistance and, with about a quarter more capacitance, brings the arrival to
 about 97 ps (estimate).
 
+As built, the trunk also carries the root of the capture gates and the roots of the
+five regions' direct sinks, ``BUFx12f_ASAP7_75t_L`` of 2.26 fF each, so its far end
+holds 28.1 fF. Release 1.4's route runs 95.7 um, from the root at 1 um inside the
+core to the hub. By the same sum at double width (0.57 kOhm and 21.1 fF), the port
+driver's 41.2 ps, the BUFx24's 42.7 ps into about 49 fF and 22.0 ps of route give
+105.9 ps, a bound 4 ps under the limit. The routed layouts read far less (57.9 ps at
+SS on run 30's 97.6 um route, 58.7 ps on run 35's 95.7 um), and the clock report of
+each layout gives the figure that the target judges.
+
 As built, the hub also holds the root buffers of the ungated branch, of the capture
 gates and of the direct sinks of each region with leaf gates, and every gate is sized to
 ``ICGx4_ASAP7_75t_R``. A leaf gate is any gate behind a regional one. Every region but
@@ -449,9 +465,8 @@ SRAM clocked late needs more hold buffers on its inputs.
 The sinks of the tree are the clock pins of registers and SRAMs. The clock pins of
 the gates are nodes of the tree, and sign-off times their enables. The window entry
 gates see their edge 40 to 80 ps before their flops. The clock report of the routed
-layout gives 57.9 ps of gate arrival, 309.9 ps of insertion and 41.7 ps of skew at SS
-(run 30); the latest sinks are flops behind the settings word gates, which drive their
-flops through a leaf buffer where those spread.
+layout gives 58.7 ps of gate arrival, 307.6 ps of insertion and 33.2 ps of skew at SS
+(run 35).
 
 Gated share and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -574,11 +589,14 @@ front of the flop. The repairs leave these cells and nets alone.
 The routed repair reads the layout's parasitics from the same open extractor, rules and
 via resistances that sign-off uses, so that its hold agrees with sign-off's. The layout
 tool's own extractor gave about 15% more capacitance per net, which let the repair read
-the monitor inputs up to 6 ps better than sign-off (runs/hold_correlation.rst). The
-repair keeps 6 ps of hold, because it pads on the parasitics of the wires before its
-own changes are routed and sign-off read run 25 up to 0.4 ps below the repair's last
-reading. The shift-mode repair after the clock tree keeps 8 ps on placement estimates,
-because routing took 1.6 ps from the ring reset input's hold in run 25.
+the monitor inputs up to 6 ps better than sign-off (run record, Hold correlation of
+the routed repair). The repair keeps 7 ps of hold on the inputs' registers and 5 ps
+elsewhere. The 2 ps more on the inputs covers the choice of the reference register,
+which put the flow's reading of these inputs from 1.6 ps above to 1.9 ps below
+sign-off's in runs 29, 34 and 35. The reset inputs have a hold check in the shift mode alone, which the
+shift-mode repair after the clock tree pads on placement estimates. It keeps 10 ps,
+because routing took 1.6 ps from the ring reset input's hold in run 25 and 3.1 ps in
+run 34, which left 4.9 ps.
 
 The constraint's form stays. An input delay given as the mean arrival itself, with
 no reference register, would carry no derate on a reference path, but one number
@@ -610,21 +628,20 @@ Floorplan
 
 The outline is a rectangle twice as wide as tall, at 54% starting utilization of
 cells and macros over the core area. The macro area is 8 x 6.08 x 16.80 + 2 x
-16.72 x 42.00 + 8.36 x 42.00 = 2,572.8 um2 (LEF sizes). The cells are about 17,000
-scan flops of 0.3645 um2 (``SDFHx1_ASAP7_75t_R``), 6,197 um2, and about 25,100
-other cells at an average near 0.108 um2 (a ``NAND2x1`` is 0.087 um2 and an
-``AO22x1`` 0.131 um2), 2,700 um2, near 8,900 um2 in all. The core area is then
-(8,900 + 2,573) / 0.54 = 21,246 um2, and with W = 2H the core is 206.1 x 103.1 um.
-These figures hold until the first synthesis gives the cell area.
+16.72 x 42.00 + 8.36 x 42.00 = 2,572.8 um2 (LEF sizes). The plan estimated 8,900 um2
+of cells and a core of 206.1 by 103.1 um. Releases 1.0 to 1.3 kept an outline sized
+once from the netlist of the window of 9 (7,934 um2 of cells), a die of 199.26 by
+100.71 um, which release 1.3's smaller netlist filled to only 51.9%.
 
-The outline was then sized once from the netlist of the window of 9 (7,934 um2 of cells
-at their scan twins' area) and frozen as coordinates, 199.26 by 100.71 um with a core
-of 197.1 by 98.55 um, so that later releases keep the die and the pins. Release 1.3's
-netlist has fewer cells and fills that core to 51.9% at the floorplan stage, under the
-54% starting utilization (53% to 55% in the floorplan check). The check still reports
-the item, marked as waived with this reason, and passes on the others. Keeping 54%
-would take a core about 3.8% smaller, which moves every pin and M9 strap that release
-1.2 delivered.
+Release 1.4 sizes the outline from release 1.3's netlist. Its 7,496.7 um2 of cells,
+each flop at the area of its scan twin, and the 2,572.8 um2 of macros at 54% need
+18,647 um2 of core. With W = 2H, H is 96.56 um, which rounds to 358 rows of 0.27 um,
+and W to 3,580 sites of 0.054 um. The core of 193.32 by 96.66 um (18,686 um2) starts
+at 53.9%, and at 53.98% in the floorplan check, which also counts the tie cells. Four
+rows of margin on every side leave room for the pins and the ends of the power straps,
+so the die is 195.48 by 98.82 um (19,317 um2). The outline is frozen as these
+coordinates, and any change of the netlist that moves the utilization out of 53% to
+55% sizes it again.
 
 ::
 
@@ -647,10 +664,11 @@ thresholds and slack, core minimum, droop filter.
 Macros
 ~~~~~~
 
-Positions are the lower-left corners in core coordinates for the 206.1 x 103.1 um
+Positions are the lower-left corners in core coordinates for the 193.32 x 96.66 um
 core. Every macro is flush with the core edges, because row pieces under 14 um
 beside a macro get no tap cells. No macro is rotated. The macros have their signal
-pins on M4 along their west side, so a macro that faces east is mirrored (MY).
+pins on M4 along their west side, so a macro that faces east is mirrored (MY). The
+placement script puts each macro's pins on tracks, which moves it by up to 0.06 um.
 
 .. list-table::
    :header-rows: 1
@@ -663,22 +681,22 @@ pins on M4 along their west side, so a macro that faces east is mirrored (MY).
      - pins face
    * - ``u_cal.u_ram.u_macro``
      - ``fakeram7_256x32``
-     - 0, 61.1
+     - 0, 54.66
      - MY
      - east
    * - ``u_trace.u_ram_odd.u_macro``
      - ``fakeram_256x64``
-     - 189.38, 61.1
+     - 176.6, 54.66
      - R0
      - west
    * - ``u_trace.u_ram_even.u_macro``
      - ``fakeram_256x64``
-     - 189.38, 0
+     - 176.6, 0
      - R0
      - west
    * - ``g_hist[c].u_hist.u_ram.u_macro``, c = 0 to 3
      - ``fakeregfile_32x46``
-     - 10.08 c, 16.8
+     - 10.08 c, 16.896
      - MY
      - east
    * - ``g_hist[c].u_hist.u_ram.u_macro``, c = 4 to 7
@@ -688,7 +706,15 @@ pins on M4 along their west side, so a macro that faces east is mirrored (MY).
      - east
 
 The register files form two rows of four in the south-west corner, 40.3 um wide
-and 33.6 um tall, each with a pin channel of 4.0 um to its east.
+and 33.7 um tall, each with a pin channel of 4.0 um to its east. In releases 1.0 to
+1.3 the rows abutted, and the lowest VSS stripe of each upper file lay 0.048 um above
+the M4 obstruction of the file below. The grid generator dropped the cuts from that
+stripe to M5 for their spacing, so 1 of the 11 VSS stripes of each upper file reached
+the grid only through the macro. The upper row now stands 0.096 um above the lower,
+which is M4's wide-metal spacing of 0.072 um rounded up to whole M4 pitches so that
+the pins stay on tracks. At one pitch (0.048 um) the two files' M4 obstructions broke
+that spacing. The floorplan check requires a cut on every M4 supply stripe of every
+macro.
 
 Keep-outs
 ~~~~~~~~~
@@ -696,54 +722,66 @@ Keep-outs
 Every macro has a keep-out of 2 um on each side, in which the rows are cut, so
 the halo holds no cells and leaves no short row pieces. The 4.0 um pin channels
 east of the register files lie wholly within the halos of their neighbours and hold
-no cells. The gap between the two trace SRAMs, 19.1 um less the halos, stays open
-because its rows reach the rest of the core. Pins keep the same 2 um clear of a
-macro's edge.
+no cells, except east of the fourth column, where nothing stands beyond the halo and
+the outer 2 um of the channel holds rows. The gap between the two trace SRAMs, 12.66
+um less the halos, stays open because its rows reach the rest of the core. Pins keep
+2.1 um clear of a macro's edge.
 
 Pins
 ~~~~
 
 Pins on the north and south edges use M5 and pins on the east and west edges use
-M4, both at a 0.048 um track pitch. The free edge leaves out the macros and their
-2 um keep-outs, and the last column counts four tracks a pin (0.192 um).
+M4, both at a 0.048 um track pitch. The free edge leaves out the macros and 2.1 um
+beside each, which is the keep-out and 0.1 um for the macros' move onto tracks. The
+pins of a stretch are spread evenly over it, and each takes the track nearest its
+place. The last column gives the pitch in tracks, and a pitch of three or more leaves
+at least two free tracks between neighbours.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 10 22 16
+   :widths: 12 36 10 26 16
 
    * - edge
      - ports
      - pins
      - free edge (um)
-     - needed (um)
+     - pitch (um, tracks)
    * - north
      - monitors 0 to 31 (cores 0 to 3), 112 pins a core
      - 448
-     - 206.1 - 8.36 - 16.72 - 4 = 177.0, 44.3 a core
-     - 21.5 a core
+     - 193.32 - 8.36 - 16.72 - 4.2 = 164.04, 41.01 a core
+     - 0.366, 7.6
    * - south
      - monitors 32 to 63 (cores 4 to 7), 112 pins a core
      - 448
-     - 206.1 - 40.3 - 16.72 - 4 = 145.1, 36.3 a core
-     - 21.5 a core
+     - 193.32 - 40.32 - 16.72 - 4.2 = 132.08, 33.02 a core
+     - 0.295, 6.1
    * - east
      - ``thr_level``, both PMC handshakes, ``pmc_clk``, ``pmc_rst_n``
      - 46
-     - 103.1 - 2 x 42.0 - 4 = 15.1
-     - 8.8
-   * - west
-     - ``mclk``, ``mclk_rst_n``, ring, ``ring_clk``, ``ring_rst_n``,
-       ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 60
-     - 103.1 - 42.0 - 33.6 - 4 = 23.5
-     - 11.5
+     - 96.66 - 2 x 42.0 - 4.2 = 8.46
+     - 0.184, 3.8
+   * - west, below ``mclk_rst_n``
+     - ``scan_out``, ``scan_in``, ``scan_en``, ``scan_mode``
+     - 38
+     - from the register files to 1 um below ``mclk``: 11.53
+     - 0.304, 6.3
+   * - west, above ``mclk``
+     - ring, ``ring_clk``, ``ring_rst_n``
+     - 20
+     - from 1 um above ``mclk`` to the calibration SRAM: 3.23
+     - 0.162, 3.4
 
 Each core's 112 monitor pins (96 code, 8 valid and 8 edge bits) lie in one
 contiguous stretch of its edge, cores in index order from west to east, with the 8
 ``mon_valid`` pins in the middle of the stretch beside the capture gate. The east
-pins pass between the two trace SRAMs. ``mclk`` sits at the middle of the west edge
-(y = 51.5 um), which falls inside the free span from 35.6 to 59.1 um. The pins of
-each stretch are spread evenly over it, about 0.4 um apart on the north edge.
+pins pass between the two trace SRAMs, in the order of release 1.3, which from the
+south is ``thr_level[15]`` down to ``[8]`` (cores 7 to 4), the PMC ports, and
+``thr_level[7]`` down to ``[0]`` (cores 3 to 0).
+``mclk`` sits at the middle of the west edge (y = 49.41 um in die coordinates),
+inside the free span from 36.88 to 53.64 um, with ``mclk_rst_n`` 0.5 um below it.
+Every side and every order is that of release 1.3, and only the positions move. The
+integration notes give each pin's position.
 
 Power grid
 ----------
@@ -801,6 +839,20 @@ a VDD and a VSS strap over every register file, and 5.4 um does. The drop analys
 feeds each SRAM at one point in the middle of its M4 pins, so the SRAM straps stand on
 either side of that point. With the core straps alone a register file dropped 7.3%.
 
+Every core strap counts its offset from the core's lower-left corner, where the
+register files stand, so the 193.32 by 96.66 um core of release 1.4 keeps the files'
+M5 to M9 straps where they were. The pitches are kept for that reason, because the
+register files' feed points set the drop. In core coordinates M8 holds 16 VSS straps
+from y = 0 and 16 VDD straps from y = 3 um, the last ending at 95 um, and M9 holds 12
+VSS straps from x = 3.2 um and 12 VDD straps from x = 6.4 um, the last ending at
+184.0 um, 9.3 um inside the east edge. Over release 1.3's larger core each layer had
+one VSS strap more, the 17th M8 strap at the north edge and the 13th M9 strap over
+the trace SRAMs, which a pitch of 6 and 16 um no longer fits. Each trace SRAM now
+has one VDD and one VSS M9 strap. On the other macros the straps fall at other
+places: the calibration SRAM moved down 1.89 um, so its M6 and M8 straps moved, and
+the trace SRAMs moved 3.78 um west, so their M5, M7 and M9 straps moved, and the odd
+one also its M6 and M8 straps.
+
 For the IR analysis each macro draws the power of its Liberty view in the workload run
 plus 3 mW (``fakeram_256x64``), 2 mW (``fakeram7_256x32``) or 1.5 mW
 (``fakeregfile_32x46``); a register file draws 7.33 mW in all, 10.5 mA. The standard
@@ -817,8 +869,11 @@ strap of each net that crosses it, fed over one M8 strap per 16 um from M9 strap
 Release 1.1 added M8 straps over the register files as a metal-only change of the routed
 layout. Because M8 carries no signals, release 1.2 draws M8 as dense as its wide-metal
 spacing allows over the whole core, which serves the register files and the standard
-cells alike and needs no coordinates. On run 30 sign-off reads 1.39% at the worst
-point, within the block's share.
+cells alike and needs no coordinates. On run 35 sign-off reads 1.39% on VDD, at a
+register file's feed point, and 1.26% on VSS, at an SRAM clock buffer beside the
+register files, within the block's share. The layout tool's own analysis reads 1.62%
+and 1.37%. The goal judges sign-off's figure, and most of the two programs' gap lies
+in the layers where a load's current enters the grid (the run record of release 1.4, Drop in both programs).
 
 Size
 ----
@@ -894,29 +949,33 @@ netlist. The counts below leave out taps, edge cells and fill.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 20 14 14 14 14 24
 
    * - stage
      - run 15 (release 1.0, 1.1)
      - run 23 (release 1.2)
      - run 30 (release 1.3)
-     - hold buffers, runs 15, 23, 30
+     - run 35 (release 1.4)
+     - hold buffers, runs 15, 23, 30, 35
    * - synthesis
      - 44,877
      - 42,007
      - 39,746
-     - 0, 0, 0
+     - 39,746
+     - 0, 0, 0, 0
    * - final
      - 53,059
      - 48,687
      - 45,680
-     - 2,332, 1,189, 500
+     - 45,587
+     - 2,332, 1,189, 500, 405
 
 Release 1.2 also gives each monitor input one delay cell inside that count: 832 port
-buffers are HB2xp67 to HB4xp67, and 10 inputs had a second cell in run 23 and 46 in
-run 30. Release 1.3 lets no repair pad an end that meets its hold margin, which the
-layout tool otherwise does for coupling and variation that sign-off does not model, so
-run 30 has 500 hold buffers where run 23 had 1,189.
+buffers are HB2xp67 to HB4xp67, and 10 inputs had a second cell in run 23, 46 in
+run 30 and 88 in run 35. Release 1.3 lets no repair pad an end that meets its hold
+margin, which the layout tool otherwise does for coupling and variation that sign-off
+does not model, so run 30 has 500 hold buffers where run 23 had 1,189. Run 35 has 405,
+65 of them from the shift-mode repair, which keeps 10 ps for the reset inputs.
 
 Verification
 ------------
