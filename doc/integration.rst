@@ -10,10 +10,11 @@ configuration ring, the three clocks and the three resets.
 The behaviour at the ports is defined in the Bourne-AVS interface specification,
 and the implementation in the Bourne-AVS design specification. Every figure below
 names the layout run that gave it. The runs are described in the run records
-(Layout runs, and the records named there). The block is delivered as release 1.3,
-whose layout is run 30: a new layout at the outline, pins and function of the earlier
-releases, with fewer cells, fewer hold buffers and less power. It is signed off with
-the release bars. Each figure is kept in a table with its source so that a later run
+(Layout runs, and the records named there). The block is delivered as release 1.4,
+whose layout is run 35: release 1.3's netlist and function in an outline sized again at
+54% starting utilization, 195.48 by 98.82 um, with every pin on the same edge and in the
+same order as before. It is signed off with the release bars. Each figure is kept in a
+table with its source so that a later run
 can replace it in place.
 
 Views
@@ -21,7 +22,7 @@ Views
 
 ``make handoff`` rebuilds any stale stage of the layout, runs the clock report, the
 idle power measurement and the read-back check of the views of the final layout
-(run 30), and copies the files below into one folder (``build/handoff``) with
+(run 35), and copies the files below into one folder (``build/handoff``) with
 ``manifest.txt``. The gives each file's size and SHA-256 and the commit of the sources,
 marked when the work tree had uncommitted changes. The goal fails, and writes no
 manifest, when a file is missing or empty or when a report is older than the
@@ -93,30 +94,33 @@ Outline and pins
      - value
      - source
    * - outline (width x height)
-     - 199.26 x 100.71 um
-     - LEF, run 30 (equal to runs 15 and 23)
+     - 195.48 x 98.82 um
+     - LEF, run 35
    * - die area
-     - 20,067.5 um2
-     - sign-off, run 15
+     - 19,317.3 um2
+     - LEF, run 35
    * - signal pin layers
      - M5 north and south, M4 east and west
-     - LEF, run 30 (equal to runs 15 and 23)
+     - LEF, run 35
    * - signal pin shape
      - 0.024 um wide, 0.084 um deep from the edge
-     - LEF, run 30 (equal to runs 15 and 23)
+     - LEF, run 35
    * - supply pins
-     - M9 straps 1.6 um wide from y = 1.071 to 99.639 um, with left edges at
-       x = 7.48 + 16k um for VDD (12 straps) and x = 4.28 + 16k um for VSS (13
-       straps)
-     - LEF, run 30 (equal to runs 15 and 23)
+     - M9 straps 1.6 um wide from y = 1.071 to 97.749 um, with left edges at
+       x = 7.48 + 16k um for VDD and x = 4.28 + 16k um for VSS (12 straps each)
+     - LEF, run 35
 
 The LEF obstructs every layer from M1 to M9 over the whole outline, so chip
 routing goes round the block and the chip grid joins it only at the M9 straps.
 Every pin is drawn on the edge of the outline, and each must be reached from
 outside on its own layer.
 
-The spans below are those of the LEF of run 30, whose pins equal runs 15 and 23's, along the edge in um from the
-south-west corner (x on the north and south edges, y on the east and west edges).
+Release 1.4 has a smaller outline than releases 1.0 to 1.3 (199.26 x 100.71 um). Its
+pins keep their edges, layers and order, and only their positions move, as
+``make pin-order`` shows against the LEF of release 1.3. The spans below are those of
+the LEF of run 35, along the edge in um from the south-west corner (x on the north
+and south edges, y on the east and west edges), from the first pin's centre to the
+last one's.
 
 .. list-table::
    :header-rows: 1
@@ -128,46 +132,46 @@ south-west corner (x on the north and south edges, y on the east and west edges)
      - pins, in order from west to east or from south to north
    * - north
      - M5
-     - 11.616 to 53.256
+     - 11.724 to 52.380
      - core 0 (monitors 0 to 7)
    * - north
      - M5
-     - 53.616 to 95.256
+     - 52.716 to 93.372
      - core 1 (monitors 8 to 15)
    * - north
      - M5
-     - 95.616 to 137.256
+     - 93.756 to 134.364
      - core 2 (monitors 16 to 23)
    * - north
      - M5
-     - 137.616 to 179.304
+     - 134.748 to 175.404
      - core 3 (monitors 24 to 31)
    * - south
      - M5
-     - 43.536 to 77.256
+     - 43.644 to 76.380
      - core 4 (monitors 32 to 39)
    * - south
      - M5
-     - 77.568 to 111.288
+     - 76.668 to 109.404
      - core 5 (monitors 40 to 47)
    * - south
      - M5
-     - 111.552 to 145.320
+     - 109.692 to 142.428
      - core 6 (monitors 48 to 55)
    * - south
      - M5
-     - 145.584 to 179.304
+     - 142.716 to 175.452
      - core 7 (monitors 56 to 63)
    * - east
      - M4
-     - 45.168 to 55.512
+     - 45.276 to 53.532
      - ``thr_level[15]`` down to ``thr_level[8]``, ``pmc_req_valid``,
        ``pmc_req_ready``, ``pmc_req_data[15]`` down to ``[0]``, ``pmc_clk``,
        ``pmc_rst_n``, ``pmc_volt_valid``, ``pmc_volt_ready``,
        ``pmc_volt_code[7]`` down to ``[0]``, ``thr_level[7]`` down to ``[0]``
    * - west
      - M4
-     - 36.816 to 55.512
+     - 37.020 to 53.580
      - ``scan_out[17]``, ``scan_in[17]`` and so on down to ``scan_out[0]``,
        ``scan_in[0]``, then ``scan_en``, ``scan_mode``, ``mclk_rst_n``,
        ``mclk``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
@@ -179,8 +183,8 @@ each as its 12 code bits from ``mon_code[12m]`` up to ``mon_code[12m+11]`` and
 then ``mon_edge[m]``, next the eight pins ``mon_valid[8c]`` to
 ``mon_valid[8c+7]``, and last monitors 8c+4 to 8c+7 in the same form. The valid
 pins enable the core's capture gate within the same half cycle, so the monitor
-wiring of each cluster should keep them short. ``mclk`` is centred at y = 50.364
-um (LEF, run 30), at the middle of the west edge.
+wiring of each cluster should keep them short. ``mclk`` is centred at y = 49.404
+um (LEF, run 35), at the middle of the west edge, and ``mclk_rst_n`` at 48.924 um.
 
 Clocks
 ------
@@ -225,27 +229,28 @@ to the mean arrival, which is also the reference of the port delays.
      - skew (ps)
      - source
    * - SS
-     - 268.2
-     - 289.6
-     - 309.9
-     - 41.7
-     - clock report, run 30
+     - 274.4
+     - 291.1
+     - 307.6
+     - 33.2
+     - clock report, run 35
    * - TT
-     - 198.3
-     - 217.0
-     - 242.5
-     - 44.2
-     - clock report, run 30
+     - 205.9
+     - 220.1
+     - 233.5
+     - 27.6
+     - clock report, run 35
    * - FF
-     - 159.5
-     - 176.0
-     - 204.6
-     - 45.1
-     - clock report, run 30
+     - 164.7
+     - 179.7
+     - 192.7
+     - 28.0
+     - clock report, run 35
 
-The six regional gates see the clock at 57.5 to 57.9 ps at SS (clock report, run
-30). The latest sinks at SS are flops behind the settings word gates. ``pmc_clk`` reaches its registers at a mean of 97.9 ps at SS, 72.4 ps at TT and
-58.6 ps at FF, and ``ring_clk`` at 71.2, 51.5 and 41.2 ps (sign-off, run 15). The
+The six regional gates see the clock at 58.4 to 58.7 ps at SS (clock report, run
+35). ``pmc_clk`` reaches its 43 registers at a mean of 110.1 ps at SS, 83.8 ps at TT
+and 69.1 ps at FF, and ``ring_clk`` its 116 registers at 61.8, 45.2 and 36.3 ps
+(sign-off, run 35). The
 Liberty models carry these in their clock-to-output and setup arcs.
 
 Port timing
@@ -302,13 +307,13 @@ latency ignored, and has no hold check.
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output
 to see 5 fF, so a longer route must be buffered outside the block. Cell and net
 delays are derated by 5% early and late, and the SRAMs by 10%. The routed layout
-meets these constraints with a worst setup slack of +21.4 ps at SS and a worst
-hold slack of +5.8 ps at FF in both modes (sign-off, run 30). The worst setup path is
+meets these constraints with a worst setup slack of +23.3 ps at SS and a worst
+hold slack of +6.1 ps at FF in both modes (sign-off, run 35). The worst setup path is
 a droop monitor's running sum, inside the block. The capture gates' enable paths from
-the ``mon_valid`` inputs follow with about +40 ps in the clock report; their input delay
+the ``mon_valid`` inputs follow with +25.1 ps at SS (``mon_valid[63]``, sign-off); their input delay
 counts from the register nearest the mean clock arrival, so that slack moves by a few
 picoseconds with any change of the tree's mean. The monitor inputs' minimum delay of 0%
-is met by one delay cell on each input inside the block (two on 46 of them), so the
+is met by one delay cell on each input inside the block (two on 88 of them), so the
 chip needs no hold delay in front of them.
 
 Resets
@@ -400,17 +405,17 @@ Each copy has 18 scan chains, each within one clock domain.
      - mclk
      - 727 each
      - yes
-     - scan shift check, run 15
+     - scan shift check, run 35
    * - ``scan_in[16]`` to ``scan_out[16]``
      - pmc_clk
      - 43
      - yes
-     - scan shift check, run 15
+     - scan shift check, run 35
    * - ``scan_in[17]`` to ``scan_out[17]``
      - ring_clk
      - 116
      - no
-     - scan shift check, run 15
+     - scan shift check, run 35
 
 ``scan_mode`` is held at 1 for the whole test. It bypasses the reset
 synchronizers, so the tester drives each domain's reset straight from its pin.
@@ -435,20 +440,20 @@ inside the block.
      - value
      - source
    * - block power in the sustained workload, TT
-     - 96.0 mW
-     - sign-off, run 30
+     - 96.1 mW
+     - sign-off, run 35
    * - standard-cell power in the workload, TT
-     - 23.098 mW
-     - idle power report, run 30
+     - 23.215 mW
+     - idle power report, run 35
    * - standard-cell power at idle (valids low, ring quiet), TT
-     - 0.897 mW
-     - idle power report, run 30
+     - 0.890 mW
+     - idle power report, run 35
    * - idle over workload, standard cells
-     - 3.88% (at most 14%)
-     - idle power report, run 30
-   * - static drop, worst rail
-     - 1.39% (block share 1.5%, limit 3%)
-     - sign-off, run 30
+     - 3.83% (at most 14%)
+     - idle power report, run 35
+   * - static drop, VDD and VSS
+     - 1.39% and 1.26% (block share 1.5%, limit 3%)
+     - sign-off, run 35
 
 The drop analysis feeds each net at the block's M9 straps. Each macro draws the
 power of its Liberty view in the workload plus an assumed 3 mW for each
@@ -458,8 +463,8 @@ workload's activity. The SRAM figures are assumed, so the drop is an estimate. D
 of the block and chip grids add, and the limit of 3% of each rail covers both. The
 design specification (Power grid) gives the block half of it, 1.5%, and the block
 holds 1.39%, so the chip grid has 1.5% of each rail down to the M9 straps. The
-M9 straps and the LEF's pins are the same as those of releases 1.0 and 1.1; M8 is
-denser inside the block.
+M9 straps and the pins moved with the smaller outline of release 1.4, which has 12
+M9 straps of each net where releases 1.0 to 1.3 had 13 of VSS.
 
 Not checked at chip level
 -------------------------
