@@ -29,7 +29,10 @@ layouts of release 1.2 (``release_1_2.rst``); runs 19 to 21 ran on parts of comm
 settings, whose comments alone differ. Their hold is the worst over both modes at FF
 where one figure is given, and run 20's figures are the flow's own. Runs 24 to 30 are the
 layouts of release 1.3 (``release_1_3.rst``); runs 26 and 27 stopped in the routed repair,
-and their figures are the flow's own where given. For runs 12, 13, 15 and 16 the
+and their figures are the flow's own where given. Runs 31 to 35 are the layouts of
+release 1.4 in its smaller outline (``release_1_4.rst``); runs 31 to 33 ran on changes
+that were not yet committed, on top of the commit given, and run 31's hold is at SS and
+FF on global-route estimates. For runs 12, 13, 15 and 16 the
 slack is sign-off's, at SS and FF over both modes, and the area is sign-off's
 standard-cell area.
 
@@ -317,6 +320,51 @@ standard-cell area.
      - 0
      - 0
      - 8,101 (cells)
+   * - 31
+     - 341fbf3 + outline
+     - global route
+     - +10.8
+     - 0
+     - +7.1 / -4.8
+     - 0
+     - not run
+     - not recorded
+   * - 32
+     - 341fbf3 + outline, row gap 0.048 um
+     - routed repair
+     - +28.6 (flow)
+     - 0
+     - +6.5 (flow)
+     - 0
+     - 4
+     - not recorded
+   * - 33
+     - 341fbf3 + outline, row gap 0.096 um
+     - routed repair (stopped)
+     - +26.3 (flow)
+     - 0
+     - +5.5 (flow)
+     - 0
+     - 0
+     - not recorded
+   * - 34
+     - c8b49ac
+     - sign-off
+     - +21.7
+     - 0
+     - +4.9 (worst)
+     - 0
+     - 0
+     - 8,092 (cells)
+   * - 35
+     - af5055c
+     - sign-off
+     - +23.3
+     - 0
+     - +6.1 (worst)
+     - 0
+     - 0
+     - 8,096 (cells)
 
 The records below give the failing figures, the cause and the change that followed.
 
@@ -344,10 +392,13 @@ The records below give the failing figures, the cause and the change that follow
   of the held registers, the hold margins and padding, and the figures against run 23.
 - ``port_proof.rst``: the three units changed in release 1.3 proved equal at their ports
   to their release 1.2 copies, with the planted faults and what the proof leaves out.
+- ``release_1_4.rst``: runs 31 to 35 of release 1.4, the outline at 54%, the register
+  files' supply stripes, the routed repair's second pass, the shift-mode hold margin,
+  the drop in both programs and the figures against run 30.
 
 .. image:: layout.png
    :width: 800
 
-The picture shows run 30, the layout of release 1.3, with its placed cells, the macros
+The picture shows run 35, the layout of release 1.4, with its placed cells, the macros
 and the clock wires. ``supply_release.png`` and ``supply_eco.png`` show the supply shapes
 from M6 up over the register-file bank in runs 15 and 16 (release 1.1).

@@ -14,22 +14,18 @@ flat, in ASAP7 at 1.06 GHz (943 ps), with 11 SRAM macros, three clocks (mclk,
 pmc_clk, ring_clk) and two modes (func, shift). Its mclk tree has six regional
 clock gates at a central hub and eight capture gates at the monitor pins.
 
-<img src="runs/layout.png" alt="routed layout, run 30" width="480">
+<img src="runs/layout.png" alt="routed layout, run 35" width="480">
 
-Release 1.3 is signed off. Its release run, on a clean checkout of commit 4774a65 with
-`build/` emptied, ran `make signoff SIGNOFF_FLAGS=--release` and ended `SIGNOFF PASS bourne_avs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
-Every project check passed on the layout, and `make handoff` wrote the views with their
-manifest (`runs/release.rst`). The release run rebuilt run 30, whose figures were recorded
-beforehand (`runs/signoff.csv`): its netlist, DEF and LEF are byte for byte those of run
-30. The figures below, which name their run, therefore hold for commit 4774a65. CI
-(`.ci/run`) passed on a clean clone of that commit, with only PATH, an empty HOME and
-PYTHON_EXE set, in 17.5 minutes. On a replaced build machine, with the same tool versions,
-both were repeated from a clean clone of commit 60eeb11, whose code is 4774a65's: the release
-run ended with the same sign-off line in 53 minutes, and its netlist, DEF, LEF and timing views
-equal the first run's (`runs/release.rst`). Release 1.3 meets the synthesized-cell goal that release 1.2 left open,
-with a clock gate for each register that holds between writes, and its layout pads hold
-only where sign-off needs it (`runs/release_1_3.rst`). The run records are in
-`runs/README.rst`, and the hand-off to chip integration in `doc/integration.rst`.
+Release 1.3 is signed off (`runs/release.rst`). Release 1.4 lays release 1.3's
+netlist out in an outline sized again at the requirement's 54% starting utilization,
+195.48 by 98.82 um, with every pin on the edge and in the order of release 1.3
+(`runs/release_1_4.rst`). Its layout, run 35, passed a full sign-off with `--record` on
+commit af5055c (`SIGNOFF PASS bourne_avs: 28 passed`), and every project check passed
+on it; the figures below are run 35's. Its release run, `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout, is not yet made. CI (`.ci/run`) passed on a
+clean clone of commit af5055c, with only PATH, an empty HOME and PYTHON_EXE set, in 19.8
+minutes. The run records are in `runs/README.rst`, and the hand-off to chip integration
+in `doc/integration.rst`.
 
 Releases
 --------
@@ -56,33 +52,50 @@ Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| code to throttle latency | at most 6 cycles | 5 | bench `wake`, sign-off of run 30 |
-| throughput | 64 codes a cycle | 64 | bench `workload`, sign-off of run 30 |
-| recalibration after a change | at most 80 cycles | 69 | bench `recal`, sign-off of run 30 |
-| mclk insertion delay | at most 350 ps | 309.9 ps SS, 242.5 TT, 204.6 FF | `make clock-report`, run 30 |
-| mclk skew over flop and SRAM clock pins, gated or not | at most 80 ps | 41.7 ps SS, 44.2 TT, 45.1 FF | `make clock-report`, run 30 |
-| clock arrival at each regional gate | at most 110 ps | 57.9 ps SS | `make clock-report`, run 30 |
-| mclk flops behind a regional gate | at least 90% | 90.5% (10,525 of 11,632) | `make clock-report`, run 30 |
-| idle standard-cell power | at most 14% of the workload's | 3.88% (TT) | `make idle-power`, run 30 |
-| SLVT cells | at most 32% | 8.1% of 45,680 | `make slvt-share`, run 30 |
-| static IR drop per rail | at most 3%, of which the block grid's share is 1.5% (goal) | 1.39% worst rail | sign-off of run 30 |
-| setup and hold, func and shift, SS/TT/FF | no negative slack; release 1.3: hold at least +5 ps at FF | setup +21.4 ps (SS), hold +5.8 ps (FF), both modes | sign-off of run 30 |
-| slew, capacitance, fanout | Liberty and SDC limits | none over | sign-off of run 30 |
-| DRC, LVS, routing | clean | 0 markers beyond a stock block; LVS and routing pass | sign-off of run 30 |
-| bench on both netlists | every run passes | all pass (24 of 24 items) | sign-off of run 30 |
-| coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.9% lines, 99.2% branches; 29 of 30, 20 of 20 | sign-off of run 30 |
-| scan shift, four-state reset | no mismatch, no unknown output | 18 chains, 0 mismatches; 0 unknown | `make scan-shift`, `make reset-xcheck`, run 30 |
-| die area (outline frozen with the RTL), pins | at most 20,068 um2, the pins of release 1.2 | 20,067.5 um2 (199.26 x 100.71 um); the LEF's 1,004 pins equal release 1.2's | sign-off of run 30; LEF of runs 23 and 30 compared |
-| synthesized cells (goal) | at most 40,000 | 39,735 | sign-off of run 30 |
-| block power in the workload (goal) | at most 97.9 mW | 96.0 mW | sign-off of run 30 |
-| placed standard cells (release 1.2 and 1.3) | at most 48,000 | 45,680, 500 of them hold buffers | sign-off of run 30, `make hold-census` |
-| standard-cell power in the workload, TT (release 1.2 and 1.3) | at most 25.4 mW | 23.098 mW | `make idle-power`, run 30 |
-| placed instances | about 50,000 (estimate) | 45,680 standard cells and 11 macros | sign-off of run 30 |
-| signals up to M7, M8 and M9 for power | | signals on M2 to M7 | sign-off of run 30 |
+| code to throttle latency | at most 6 cycles | 5 | bench `wake`, sign-off of run 35 |
+| throughput | 64 codes a cycle | 64 | bench `workload`, sign-off of run 35 |
+| recalibration after a change | at most 80 cycles | 69 | bench `recal`, sign-off of run 35 |
+| mclk insertion delay | at most 350 ps | 307.6 ps SS, 233.5 TT, 192.7 FF | `make clock-report`, run 35 |
+| mclk skew over flop and SRAM clock pins, gated or not | at most 80 ps | 33.2 ps SS, 27.6 TT, 28.0 FF | `make clock-report`, run 35 |
+| clock arrival at each regional gate | at most 110 ps | 58.7 ps SS, 49.2 TT, 44.9 FF | `make clock-report`, run 35 |
+| mclk flops behind a regional gate | at least 90% | 90.5% (10,525 of 11,632) | `make clock-report`, run 35 |
+| idle standard-cell power | at most 14% of the workload's | 3.83% (TT) | `make idle-power`, run 35 |
+| SLVT cells | at most 32% | 8.6% of 45,587 | `make slvt-share`, run 35 |
+| static IR drop per rail | at most 3%, of which the block grid's share is 1.5% (goal) | 1.39% VDD, 1.26% VSS | sign-off of run 35 |
+| setup and hold, func and shift, SS/TT/FF | no negative slack; releases 1.3 and 1.4: hold at least +5 ps at FF | setup +23.3 ps (SS), hold +6.1 ps (FF), both modes | sign-off of run 35 |
+| slew, capacitance, fanout | Liberty and SDC limits | none over | sign-off of run 35 |
+| DRC, LVS, routing | clean | 0 markers beyond a stock block; LVS and routing pass; no global-route edge short of tracks | sign-off of run 35 |
+| bench on both netlists | every run passes | all pass (24 of 24 items) | sign-off of run 35 |
+| coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.9% lines, 99.2% branches; 29 of 30, 20 of 20 | sign-off of run 35 |
+| scan shift, four-state reset | no mismatch, no unknown output | 18 chains, 0 mismatches; 0 unknown | `make scan-shift`, `make reset-xcheck`, run 35 |
+| rectangle, starting utilization | twice as wide as tall, 54% (53% to 55% in the floorplan check) | core 193.32 x 96.66 um, 53.98%, no waived item | `make check-floorplan`, run 35 |
+| die area, pins | at most 20,068 um2 (locked); release 1.4 goal: at most 19,318 um2; the pins of release 1.3 on the same edges in the same order | 19,317.3 um2 (195.48 x 98.82 um); 1,002 signal pins on the edges, in the order and on the layers of release 1.3 | sign-off of run 35; `make pin-order` against the LEF of run 30 |
+| synthesized cells (goal) | at most 40,000 | 39,735 | sign-off of run 35 |
+| block power in the workload (goal) | at most 97.9 mW | 96.1 mW | sign-off of run 35 |
+| placed standard cells (release 1.2 to 1.4) | at most 48,000 | 45,587, 405 of them hold buffers | sign-off of run 35, `make hold-census` |
+| standard-cell power in the workload, TT (release 1.2 to 1.4) | at most 25.4 mW | 23.215 mW | `make idle-power`, run 35 |
+| placed instances | about 50,000 (estimate) | 45,587 standard cells and 11 macros | sign-off of run 35 |
+| signals up to M7, M8 and M9 for power | | signals on M2 to M7 | sign-off of run 35 |
 
 What is closed
 --------------
 
+- Starting utilization: release 1.3's netlist filled the outline of release 1.2 to
+  51.9%, and the floorplan check waived the item. Release 1.4 sizes the core from that
+  netlist at 54% (193.32 by 96.66 um, 358 rows of 3,580 sites) and reads 53.98% with no
+  waived item (run 35). The die area is 19,317.3 um2 against 20,067.5 um2, a goal of the
+  configuration. The plan of the new floorplan was reviewed before it landed (design
+  review, Release 1.4 review, F1 to F11).
+- Every supply stripe of every macro is joined to the grid. In releases 1.0 to 1.3 the
+  two rows of register files abutted, and the grid generator removed the cuts to the
+  lowest VSS stripe of each upper file for their spacing. The rows now stand 0.096 um
+  apart, M4's wide-metal spacing in whole tracks, and the floorplan check fails on a
+  stripe without a cut. The layout tool's VSS reading of the register files fell from
+  14.08 to 7.19 mV and now agrees with sign-off's within 0.8 mV.
+- The routed repair gives a slew or load miss on its own extracted wires a second pass
+  (run 33 stopped on one), and the shift-mode repair keeps 10 ps for the reset inputs,
+  whose hold only the shift mode checks (run 34: +4.9 ps). Sign-off's hold at FF is
+  +6.1 ps in both modes.
 - The synthesized-cell goal: 39,735 cells against 40,000 (sign-off, run 30), where release
   1.2 had 41,996. Each register that holds between writes has a clock gate, as the
   threshold words got in release 1.2: the 35 settings words of the register access, which
@@ -103,7 +116,7 @@ What is closed
   extractor, and the hand-off SPEF is that extraction. The repair keeps 7 ps on the mclk
   inputs, whose input delays count from another reference register in the flow's
   two-corner session than in sign-off's (1.4 to 1.6 ps, run 29), and 5 ps elsewhere.
-  Sign-off's hold at FF is +5.8 ps in both modes (run 30).
+  Sign-off's hold at FF was +5.8 ps in both modes (run 30).
 - Hold buffers only where sign-off needs them: at a hold margin of 0 or more the layout
   tool also pads ends that meet hold narrowly, for coupling and variation that sign-off
   does not model (run 27: 335, 421 and 832 buffers in three repairs). The repairs before
@@ -127,27 +140,24 @@ What is closed
 What is open
 ------------
 
-- Starting utilization: release 1.3's netlist fills the outline frozen at release 1.2's
-  die and pins to 51.9% at the floorplan stage, under the 54% that the floorplan rule
-  gives (53% to 55% in `make check-floorplan`). The check prints that item as a failure
-  marked waived, with its reason, and fails on any other item. A core 3.8% smaller would
-  keep 54% but move every pin and M9 strap (design specification, Floorplan).
-- The mclk insertion delay rose from 308.5 to 309.9 ps at SS, and the regional gate
-  arrival from 57.8 to 57.9 ps; skew fell from 42.7 to 41.7 ps. At TT and FF insertion
-  and skew rose by 9 to 15 ps (skew 44.2 and 45.1 ps). All are within their limits
-  (`runs/release_1_3.rst`).
-- The 105 leaf gates sized to `ICGx8DC` draw 0.7 mW more than `ICGx4` gates would; the
-  clock network as a whole draws 0.5 mW less than in release 1.2.
-- The choice of the input delays' reference register still differs between the flow's
-  two-corner session and sign-off's FF session. The routed repair keeps 2 ps more on the
-  mclk inputs for it, measured on run 29 only (`flow/config.mk`).
+- At core 7 the capture gate's enable has +25.1 ps of setup at SS in sign-off, where run
+  30 had 40.2 ps and run 34 50.4 ps: the repairs gave its two OR gates LVT and RVT cells
+  in run 35. The constraint is met, and the block's worst setup is +23.3 ps
+  (`runs/release_1_4.rst`).
+- The leaf gates sized to `ICGx8DC` (112 in run 35) draw about 0.7 mW more than `ICGx4`
+  gates would.
+- The choice of the input delays' reference register still differs between the
+  flow's two-corner session and sign-off's FF session. The flow read the mclk inputs
+  from 1.6 ps above (run 29) to 1.9 ps below (run 35) sign-off's hold, and the routed
+  repair keeps 2 ps more on them for it. `make hold-correlation` fails its 1.0 ps
+  tolerance on run 35, on the safe side (`runs/release_1_4.rst`).
 - The block's 1.5% share of the static drop is a goal of the configuration. Included files
   add up in sign-off and none can override another (`signoff help overview`, Configuration),
   so `[limits] ir_drop_pct = 1.5` cannot stand beside the locked limits' 3.0. That is the
   command's documented rule, and the goal is the form that holds the share.
 - The capture gates' enable margin still counts from the register nearest the mean clock
   arrival and moves by a few picoseconds with it; the constraint's form stays (design
-  specification, Constraints). Sign-off's worst setup is +21.4 ps at SS.
+  specification, Constraints). Sign-off's worst setup is +23.3 ps at SS (run 35).
 - The mutant that inverts one bit of one window entry's read survives (29 of 30 and 20 of
   20 caught, above the bars). The testbench is locked, so it cannot take a new test.
 - The port proof of the three units changed in release 1.3 (`make port-proof`,
@@ -156,13 +166,12 @@ What is open
   the lockstep benches. Sign-off's rtl check leaves some compare points to random cycles.
 - The M8 straps are at the widest M8 and its wide-metal spacing. Sign-off's DRC deck
   samples the die's windows, and no whole-die run of the flow's deck was made.
-- The layout tool's own drop analysis reads the register files some millivolts above
-  sign-off's (`tools/README.rst`). On run 30, as rebuilt by the repeated release run,
-  `make drop` reads 11.32 mV (1.62%) on VDD and 14.08 mV (2.01%) on VSS in the layout tool,
-  against 9.75 mV (1.39%) and 7.83 mV (1.12%) in the open tool that sign-off runs. Each
-  is worst at a register file's feed point, except the open tool's VSS reading, which is
-  worst at a standard cell. Sign-off's 1.39% is the figure that the goal judges; the
-  cause of the gap in the layout tool was not found.
+- The layout tool's own drop analysis reads VDD 1.5 to 1.9 mV above sign-off's at every
+  register file: 11.31 mV (1.62%) against 9.74 mV (1.39%) on run 35. Split by layer,
+  most of the difference lies in M4 and M5 at the files (1.5 to 1.65 mV) and in M1 to
+  M3 at the cells, where a load's current enters the grid; M6 and M7 add up to 0.9 mV.
+  How each program spreads that current was not examined (`tools/README.rst`).
+  Sign-off's figure is the one that the goal judges.
 - Histogram count saturation is checked only by the unit test of the histogram bank on
   RTL. The bench may not reach inside the design, the ring cannot write counts, and
   counting to 2^46 - 1 is out of reach in a run.
