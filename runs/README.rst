@@ -375,9 +375,10 @@ The records below give the failing figures, the cause and the change that follow
   slew margins and the shift-mode hold.
 - ``eco.rst``: run 11, the repair of the routed layout on its extracted parasitics.
 - ``hold_buffers.rst``: runs 11 to 13 and 15, the hold buffers by cause.
-- ``release.rst``: the release runs: run 15 rebuilt from a clean checkout (release 1.0),
-  and run 15 rebuilt with the ECO of run 16 (release 1.1), with their sign-off, the
-  project's checks and the hand-off manifests.
+- ``release.rst``: the release runs, each a layout rebuilt from a clean checkout with its
+  sign-off, the project's checks and the hand-off manifest: run 35 (release 1.4), run 30
+  (release 1.3, with its repeat on a new machine), run 23 (release 1.2), and run 15 with
+  and without the ECO of run 16 (releases 1.1 and 1.0).
 - ``capture_gate_setup.rst``: the capture gates' enable setup, 1.4 ps in the clock report
   against +15.2 ps in sign-off on run 15, accounted for and the report fixed.
 - ``power_eco.rst``: run 16, where the register files' drop fell, its trials, and the

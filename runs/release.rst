@@ -5,6 +5,100 @@ Each release is judged by one run of ``make signoff SIGNOFF_FLAGS=--release`` fr
 clean checkout with an empty ``build/`` folder, followed by ``make handoff``. The release
 itself is the commit that records the run. No release is tagged.
 
+Release 1.4
+-----------
+
+Release 1.4 was judged from a clean checkout of commit deb0a35 with an empty ``build/``
+folder. ``make signoff SIGNOFF_FLAGS=--release`` rebuilt every stage from synthesis, ran
+the whole sign-off with the release bars and then the project's checks; it took 56
+minutes (3,390 s). ``make handoff`` then wrote the hand-off set in 4 minutes. The
+rebuilt layout is run 35 (``release_1_4.rst``): its netlist, DEF, LEF, timing views and
+SDCs equal run 35's byte for byte, and its SPEF differs only in the date line. The
+record check compared the run with run 35's figures in ``runs/signoff.csv`` and passed on
+all 23. The floorplan check ran with no waived item.
+
+Sign-off
+~~~~~~~~
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 51 s
+    PASS  grid         7 of 7 items passed, 70 s
+    PASS  design       14 of 14 items passed, 80 s
+    PASS  size         2 of 2 items passed, 84 s
+    PASS  structure    6 of 6 items passed, 98 s
+    PASS  equiv        6 of 6 items passed, 337 s
+    PASS  parasitics   3 of 3 items passed, 347 s
+    PASS  electrical   13 of 13 items passed, 348 s
+    PASS  lvs          7 of 7 items passed, 352 s
+    PASS  corners      11 of 11 items passed, 352 s
+    PASS  slack        36 of 36 items passed, 353 s
+    PASS  crossings    6 of 6 items passed, 501 s
+    PASS  routing      6 of 6 items passed, 1036 s
+    PASS  rtl          7 of 7 items passed, 1424 s
+    PASS  coverage     3 of 3 items passed, 1634 s
+    PASS  macros       15 of 15 items passed, 1704 s
+    PASS  power        5 of 5 items passed, 1723 s
+    PASS  bench        17 of 17 items passed, 1764 s
+    PASS  ir           2 of 2 items passed, 1852 s
+    PASS  gatesim      24 of 24 items passed, 1968 s
+    PASS  drc          3 of 3 items passed, 1981 s
+    PASS  mutants      2 of 2 items passed, 2274 s
+    PASS  clocks       22 of 22 items passed, 2422 s
+    PASS  constrained  19 of 19 items passed, 2422 s
+    PASS  exceptions   3 of 3 items passed, 2422 s
+    PASS  sdc          22 of 22 items passed, 2424 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS bourne_avs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Project checks
+~~~~~~~~~~~~~~
+
+::
+
+    clock_report SS: PASS insertion 307.6 ps (at most 350), skew 33.2 ps (at most 80), gates at most 110 ps, gated share 90.5% (at least 90%)
+    clock_report TT: PASS insertion 233.5 ps (at most 350), skew 27.6 ps (at most 80), gates at most 110 ps, gated share 90.5% (at least 90%)
+    clock_report FF: PASS insertion 192.7 ps (at most 350), skew 28.0 ps (at most 80), gates at most 110 ps, gated share 90.5% (at least 90%)
+    workload 18956.8 to 34611.1 ns: 23.215 mW standard cells
+    idle     34620.6 to 36978.1 ns: 0.890 mW standard cells
+    idle_power: PASS idle 3.83% of workload standard-cell power (target: at most 14%)
+    slvt_share: PASS 8.6% SLVT of 45587 standard cells (target: at most 32%)
+    scan_shift: PASS 4608 bits through 18 chains of 11791 flops, 0 mismatches (target: no mismatch)
+    reset_xcheck: PASS 0 unknown control outputs after reset in 3 runs on the RTL and the netlist (target: none)
+    layout_check: PASS bourne_avs.def held to the floorplan and scan targets
+    hist_saturation: PASS 192 bin reads, 2^46 - 3 plus samples holds at 2^46 - 1
+
+Hand-off
+~~~~~~~~
+
+::
+
+    check_views: passed on bourne_avs.lef and bourne_avs_slow.lib
+    check_views: passed on bourne_avs.lef and bourne_avs_fast.lib
+    handoff: PASS 11 files in /work/rel14/build/handoff, commit deb0a3525128c0c86a70c6436e8d852a418d106c
+
+    commit deb0a3525128c0c86a70c6436e8d852a418d106c
+
+    file                       bytes  sha256
+    bourne_avs.gds          73558550  3f40a00821d1ade912d8e9b760800e3b8e98a88fc313027320b7a65ea352e680
+    bourne_avs.def          63071091  3845fe8e5b7d100959290273b7df99b79aeb4294f0911bba619332bc50e084cb
+    bourne_avs.v             6063581  9a1ae914da5b83dd11e059d6a151133ac45fefb84d52c99d8395cb14d63b0ae6
+    bourne_avs.spef         95605245  5d80ddcfc5f59c7c77a6ed0904b1d6cc7a5db2c76a9c6d51f702efe9ac6b5512
+    bourne_avs.lef            156045  a6c4324b1f60fb4db3eafb3f0c3fad4442bb935197fc76787818420876ec9737
+    bourne_avs_slow.lib      2852398  a703b1495871c2af1ce864d51b990f39bc53b74a8c5018549b89259239a8af48
+    bourne_avs_fast.lib      2804594  9b31478a8e61d5246a11a2c3d1637163373f30eca9ec57815e80693850775bf9
+    bourne_avs_func.sdc       461302  c987eb2d0dc27c2ffda91df89bb71e837c70b351f2fce8505c652bc4c7e4d434
+    bourne_avs_shift.sdc      462925  92edcb98532291b43f2cb5f753bb35bc76f2f3cd8451aa2fec4654306ff818fa
+    clock_report.rst           10031  4fe7e395afd950b7f93811339f7bbb4debf7b4e7718b6d0a149cf03aba37b41c
+    idle_power.log              3309  b9478a9bc443ac4059c0999a4d3c96ae12a2dec41c7851e8906b8105b3be5725
+
 Release 1.3
 -----------
 

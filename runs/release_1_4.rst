@@ -138,6 +138,9 @@ commit af5055c), and every project check passed on it:
    slvt_share: PASS 8.6% SLVT of 45587 standard cells (target: at most 32%)
    layout_check: PASS bourne_avs.def held to the floorplan and scan targets
 
+The release run rebuilt run 35 from a clean checkout of commit deb0a35 and passed with
+the release bars (``release.rst``).
+
 ``make pin-order`` against release 1.3's LEF passes: its 1,002 signal pins lie on the same
 edges, in the same order and on the same layers, and ``make pin-order-bad`` fails on a
 copy with two pins swapped. ``make hold-correlation`` on run 35 reads the mclk inputs 1.70

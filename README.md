@@ -16,16 +16,20 @@ clock gates at a central hub and eight capture gates at the monitor pins.
 
 <img src="runs/layout.png" alt="routed layout, run 35" width="480">
 
-Release 1.3 is signed off (`runs/release.rst`). Release 1.4 lays release 1.3's
-netlist out in an outline sized again at the requirement's 54% starting utilization,
-195.48 by 98.82 um, with every pin on the edge and in the order of release 1.3
-(`runs/release_1_4.rst`). Its layout, run 35, passed a full sign-off with `--record` on
-commit af5055c (`SIGNOFF PASS bourne_avs: 28 passed`), and every project check passed
-on it; the figures below are run 35's. Its release run, `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout, is not yet made. CI (`.ci/run`) passed on a
-clean clone of commit af5055c, with only PATH, an empty HOME and PYTHON_EXE set, in 19.8
-minutes. The run records are in `runs/README.rst`, and the hand-off to chip integration
-in `doc/integration.rst`.
+Release 1.4 is signed off. It lays release 1.3's netlist out in an outline sized again at
+the requirement's 54% starting utilization, 195.48 by 98.82 um, with every pin on the
+edge and in the order of release 1.3 (`runs/release_1_4.rst`). Its release run, on a
+clean checkout of commit deb0a35 with `build/` emptied, ran `make signoff
+SIGNOFF_FLAGS=--release` and ended `SIGNOFF PASS bourne_avs: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`. Every project check passed on the layout, the
+floorplan check with no waived item, and `make handoff` wrote the views with their
+manifest (`runs/release.rst`). The release run rebuilt run 35, whose figures were
+recorded beforehand (`runs/signoff.csv`): its netlist, DEF and LEF are byte for byte
+those of run 35. The figures below, which name their run, therefore hold for commit
+deb0a35. CI (`.ci/run`) passed on a clean clone of commit af5055c, whose code is
+deb0a35's, with only PATH, an empty HOME and PYTHON_EXE set, in 19.8 minutes. The run
+records are in `runs/README.rst`, and the hand-off to chip integration in
+`doc/integration.rst`.
 
 Releases
 --------
@@ -36,10 +40,11 @@ Releases
 | 1.1 | 1f84669 | metal-only ECO on the 1.0 database: M8 straps and cut stacks over the register files bring the static drop within the block's 1.5% share (run 16) | release run of commit dcceb72: `SIGNOFF PASS bourne_avs: 29 passed` on the rebuilt run 15 and `SIGNOFF PASS bourne_avs-eco: 30 passed` on run 16 |
 | 1.2 | ba2d11e | new layout (run 23): polarity and hold-loop cells removed in the RTL, threshold words behind clock gates of their own, one sized delay cell per monitor input, M8 of the supply grid at 2.0 um on a 6 um pitch | release run of commit 0fb73ac: `SIGNOFF FAIL bourne_avs (not signed off): 27 passed; failed: goals, record` (the synthesized-cell goal open at 41,996 against 40,000, one record figure stale) |
 | 1.3 | c1cf103 | new layout (run 30): a clock gate for each settings word, each droop monitor's state and each calibration stage, synthesis at its highest effort, the routed repair on sign-off's extractor, and no hold padding beyond the repairs' margins | release run of commit 4774a65: `SIGNOFF PASS bourne_avs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
+| 1.4 | the commit that begins "Release 1.4" | release 1.3's netlist in an outline sized again at 54% (run 35): core 193.32 x 96.66 um, die 19,317 um2, the pins of release 1.3 in the same order, register-file rows apart so that every supply stripe has its cuts, a second pass of the routed repair, 10 ps in the shift-mode hold repair | release run of commit deb0a35: `SIGNOFF PASS bourne_avs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
 
 No release is tagged; each is named by its commit. `make signoff` on main builds
-release 1.3 and runs its sign-off. Release 1.2 is rebuilt from commit ba2d11e in a fresh
-checkout by `make signoff`. An older release is rebuilt from its own commit in a fresh
+release 1.4 and runs its sign-off. Releases 1.3 and 1.2 are rebuilt from commits c1cf103
+and ba2d11e in a fresh checkout by `make signoff`. An older release is rebuilt from its own commit in a fresh
 checkout: `git checkout a86a8fa` (or `1f84669`), then
 `FLOW_HOME=/opt/orfs/flow make signoff SIGNOFF_FLAGS=--release`, since those commits
 predate the Makefile's export of `FLOW_HOME`. Release 1.1 builds the 1.0 layout and its
