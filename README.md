@@ -40,7 +40,7 @@ Releases
 | 1.1 | 1f84669 | metal-only ECO on the 1.0 database: M8 straps and cut stacks over the register files bring the static drop within the block's 1.5% share (run 16) | release run of commit dcceb72: `SIGNOFF PASS bourne_avs: 29 passed` on the rebuilt run 15 and `SIGNOFF PASS bourne_avs-eco: 30 passed` on run 16 |
 | 1.2 | ba2d11e | new layout (run 23): polarity and hold-loop cells removed in the RTL, threshold words behind clock gates of their own, one sized delay cell per monitor input, M8 of the supply grid at 2.0 um on a 6 um pitch | release run of commit 0fb73ac: `SIGNOFF FAIL bourne_avs (not signed off): 27 passed; failed: goals, record` (the synthesized-cell goal open at 41,996 against 40,000, one record figure stale) |
 | 1.3 | c1cf103 | new layout (run 30): a clock gate for each settings word, each droop monitor's state and each calibration stage, synthesis at its highest effort, the routed repair on sign-off's extractor, and no hold padding beyond the repairs' margins | release run of commit 4774a65: `SIGNOFF PASS bourne_avs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
-| 1.4 | the commit that begins "Release 1.4" | release 1.3's netlist in an outline sized again at 54% (run 35): core 193.32 x 96.66 um, die 19,317 um2, the pins of release 1.3 in the same order, register-file rows apart so that every supply stripe has its cuts, a second pass of the routed repair, 10 ps in the shift-mode hold repair | release run of commit deb0a35: `SIGNOFF PASS bourne_avs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
+| 1.4 | 5280324 | release 1.3's netlist in an outline sized again at 54% (run 35): core 193.32 x 96.66 um, die 19,317 um2, the pins of release 1.3 in the same order, register-file rows apart so that every supply stripe has its cuts, a second pass of the routed repair, 10 ps in the shift-mode hold repair | release run of commit deb0a35: `SIGNOFF PASS bourne_avs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
 
 No release is tagged; each is named by its commit. `make signoff` on main builds
 release 1.4 and runs its sign-off. Releases 1.3 and 1.2 are rebuilt from commits c1cf103
