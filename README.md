@@ -26,8 +26,9 @@ floorplan check with no waived item, and `make handoff` wrote the views with the
 manifest (`runs/release.rst`). The release run rebuilt run 35, whose figures were
 recorded beforehand (`runs/signoff.csv`): its netlist, DEF and LEF are byte for byte
 those of run 35. The figures below, which name their run, therefore hold for commit
-deb0a35. CI (`.ci/run`) passed on a clean clone of commit af5055c, whose code is
-deb0a35's, with only PATH, an empty HOME and PYTHON_EXE set, in 19.8 minutes. The run
+deb0a35. CI (`.ci/run`) passed on clean clones of commit af5055c, whose code is
+deb0a35's, and of commit 4d3244d, which names the release, with only PATH, an empty HOME
+and PYTHON_EXE set, in 19.8 and 14.1 minutes. The run
 records are in `runs/README.rst`, and the hand-off to chip integration in
 `doc/integration.rst`.
 
