@@ -468,8 +468,8 @@ starting utilization, and moves every pin, macro, strap and the mclk trunk with 
 (design specification, Floorplan, Power grid and Clocking). It was reviewed against the
 requirements apart from its author, on the specification, the floorplan, macro, pin and
 grid scripts, the floorplan and a first global route of the new outline (run 31), and
-run 30's clock report and drop tables. The reviewer placed the macros and drew the grid
-again on copies of that floorplan. F1 to F11 are the findings. Runs 31 to 35 are listed
+run 30's clock report and drop tables. For its measurements the review placed the
+macros and drew the grid again on copies of that floorplan. F1 to F11 are the findings. Runs 31 to 35 are listed
 in the run table.
 
 .. list-table::
